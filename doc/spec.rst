@@ -1,0 +1,308 @@
+GFPM block specification
+========================
+
+The slice ``gfpm`` maps eight Ethernet clients into one ODU4 payload as GFP-F frames (ITU-T G.7041).
+Each client has its own ingress, 2 KiB buffer and descriptor queue. A deficit round-robin
+scheduler picks complete frames, a reader moves their words into a prefetch queue, the header unit
+builds their GFP-F headers, and the packer lays tails, headers and idle frames into 128-bit words
+for the framer on the east edge. The block is built flat in ASAP7 at 1.125 GHz with 24 SRAM
+macros, memory BIST and 16 scan chains. The ports and registers are specified in
+``doc/interface.rst``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Core clock
+     - 0.889 ns at SS, 0.63 V, 100 C; setup uncertainty 25 ps, hold 8 ps
+   * - Fabric clock
+     - 2.0 ns, asynchronous to the core
+   * - Timing
+     - Setup at SS, hold at SS and FF, 5% OCV (10% on the typical-only macros), in ``func``, ``shift`` and ``bist``
+   * - Macro paths
+     - 50 ps of setup slack at SS on functional paths into and out of every macro
+   * - Threshold voltage
+     - SLVT at most 28% of cells, LVT unrestricted
+   * - BIST
+     - March C- on all 24 macros at full speed within 10,000 cycles, per-macro pass and fail
+   * - Scan
+     - 16 chains within 5% of one another; every flop but synchronizer stages on a chain
+   * - Throughput
+     - Every enabled word filled at 100 Gb/s of client load
+   * - Start latency
+     - At most 12 cycles from end word to the first byte on the east edge
+   * - IR drop
+     - At most 3% per rail, with 3.0 mW per 128x64 macro and 1.0 mW per 32x46 macro
+   * - Size
+     - About 50,000 cells as placed
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.889 ns
+     - Everything except the AHB-Lite slave and its side of the bridge
+   * - ``hclk``
+     - ``hclk``
+     - 2.0 ns
+     - ``gfpm_ahb`` and the fabric half of ``gfpm_cdc_bridge``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``constraints/func.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0, collars functional
+     - 0.889 and 2.0 ns, asynchronous
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - ``test_mode`` 1, ``scan_en`` left free
+     - both 5.0 ns, in phase
+   * - ``bist``
+     - ``constraints/bist.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0, collars selected
+     - 0.889 and 2.0 ns, asynchronous
+
+The ``shift`` mode leaves ``scan_en`` free, so the same SDC times both the shift and the capture
+cycle at 5 ns. In this mode the two clocks come from one tester clock in phase, so paths between
+``hclk`` and ``core_clk`` flops are timed for setup and hold, and so are the macro bypass paths
+that are constant in ``func``.
+
+Each reset is synchronized by a ``gfpm_sync`` and used as a synchronous reset, because ASAP7 scan
+flops have no reset pin. In ``test_mode`` the synchronized reset is replaced by its pin, so the
+tester controls it.
+
+Data path
+---------
+
+Ingress
+^^^^^^^
+
+The input register of each client sits at the west edge. The 64-to-128 gearbox pairs words into
+buffer words, and the write pointer advances once for every full buffer word. A frame is written
+from the word after the previous frame's last word. At the end word the ingress decides from the
+rules in the interface note: a dropped frame rewinds the write pointer to the frame's start, an
+accepted frame pushes a descriptor. When the frame length modulo 16 is 1, 2 or 3 the last buffer
+word would hold only that many bytes. That word is not written, and its bytes go into the
+descriptor as the short tail. Every buffer word therefore holds at least four bytes of its frame.
+
+Descriptors
+^^^^^^^^^^^
+
+A descriptor holds the start word (7 bits), the length (11 bits) and the short tail (24 bits, first
+byte in bits 23:16); its upper 4 bits are written zero. Each client's queue holds 32 descriptors in
+its ``fakeregfile_32x46``, with the head and the next entry kept in flops so that the scheduler
+sees the next frame in the cycle after a pop.
+
+Scheduler and reader
+^^^^^^^^^^^^^^^^^^^^
+
+The scheduler runs the deficit round-robin of the interface note and registers one pick ahead of
+the reader. The reader issues one buffer read a cycle for the frame in hand and moves to the next
+pick without an idle cycle. It reserves a prefetch slot for every read it issues. A slot freed at
+edge E lets the reader load an address at E+1, the macro samples it at E+2, the entry is written at
+E+3 and can be popped at E+4. With a loop of four cycles a queue of four words supplies one word a
+cycle, so every depth from 4 to 12 holds full rate. ``PREFETCH_DEPTH`` is 8.
+
+Header, packer and scrambler
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The header unit builds the 12 header bytes of the picked frame with their three HECs, XORs the
+core header with B6AB31E0 and hands the header and the short tail to the packer with the frame.
+The packer keeps a carry of the previous queue word and a byte offset. Each enabled cycle it fills
+one 16-byte word from the carry, the next queue word, headers and idle frames, and it decides the
+next offset and whether to pop in the same cycle. At a frame end the next frame's payload is
+needed in the same output word only when fewer than four bytes of the old frame remain, and those
+bytes are then in the carry or the short tail, never in a queue word. So one output word never needs
+two queue words. The scrambler x^43+1 then runs over the payload-area bytes with its state held
+across core headers and idle frames.
+
+Pipeline
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after the end word
+     - Event
+   * - 1
+     - Input register
+   * - 2
+     - Write register holds the last buffer word, the descriptor enters its queue's head
+   * - 3
+     - The macro writes the last word, the scheduler registers its pick
+   * - 4
+     - Read address register of the first word
+   * - 5
+     - The macro samples that address
+   * - 6
+     - Prefetch queue entry
+   * - 7
+     - Packer word register
+   * - 8 and 9
+     - Scrambler registers; edge 9 drives ``odu_data``
+
+With the start latency counted as in the interface note (both edges included) a frame starts after
+9 cycles, against the 12 allowed.
+
+Unit interfaces
+---------------
+
+The top ``gfpm`` holds a generate block ``g_client[c]`` for each client with ``u_ingress``,
+``u_buffer``, ``u_desc_queue`` and ``u_mbist``, and single instances ``u_scheduler``, ``u_reader``,
+``u_prefetch``, ``u_header``, ``u_packer``, ``u_scrambler``, ``u_ahb``, ``u_cdc_bridge`` and
+``u_regs``. Every signal below is on ``core_clk``; ``core_reset`` is the synchronized core reset,
+active high. A strobe is high for one cycle for each event.
+
+Client side to egress
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From, to
+     - Meaning
+   * - ``desc_valid``
+     - 8
+     - desc queue, scheduler
+     - Client ``c`` holds an accepted frame that is not yet picked (registered)
+   * - ``desc_start``
+     - 8 x 7
+     - desc queue, scheduler
+     - Buffer word of the head frame's first word (registered)
+   * - ``desc_length``
+     - 8 x 11
+     - desc queue, scheduler
+     - Head frame length in bytes (registered)
+   * - ``desc_tail``
+     - 8 x 24
+     - desc queue, scheduler
+     - Head frame's short tail, first byte in bits 23:16, zero when there is none (registered)
+   * - ``desc_pop``
+     - 8
+     - scheduler, desc queue
+     - The head is picked. Only while ``desc_valid``. The next head is valid in the next cycle if queued.
+   * - ``buf_read``
+     - 8
+     - reader, buffer
+     - Read one word of client ``c``, at most one bit high (registered in the reader)
+   * - ``buf_read_addr``
+     - 7
+     - reader, buffer
+     - Word address of that read (registered in the reader)
+   * - ``buf_rdata``
+     - 8 x 128
+     - buffer, reader
+     - Read data after the collar's test-mode mux
+
+A read presented on ``buf_read`` between edges t and t+1 is registered by the buffer at t+1, the
+macros sample it at t+2, and ``buf_rdata`` holds the word from t+2 to t+3. The reader's 8-to-1
+select writes it into a prefetch entry at t+3. Space in a buffer is freed by its reads, and the
+ingress must not write a word before the macro has read its old contents.
+
+Control to data path
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From, to
+     - Meaning
+   * - ``client_enable``
+     - 8
+     - regs, ingress
+     - CLIENT_ENABLE
+   * - ``quantum``
+     - 8 x 16
+     - regs, scheduler
+     - QUANTUM, never below 1,600
+   * - ``channel_id``
+     - 8 x 8
+     - regs, header
+     - CHANNEL_ID
+   * - ``count_accepted``, ``count_dropped_bad``, ``count_dropped_length``
+     - 8 each
+     - ingress, regs
+     - Strobes for the ingress counters
+   * - ``frame_started``
+     - 8
+     - packer, regs
+     - Strobe: the first byte of a frame of client ``c`` entered the stream (at most one a cycle)
+   * - ``frame_started_length``
+     - 11
+     - packer, regs
+     - Its length
+   * - ``idle_started``
+     - 3
+     - packer, regs
+     - Idle frames started in this cycle, 0 to 4
+   * - ``client_idle``
+     - 8
+     - client side, regs
+     - No frame open, buffer and descriptor queue empty (registered)
+   * - ``egress_idle``
+     - 1
+     - egress, regs
+     - No frame picked, reader idle and prefetch queue empty (registered)
+   * - ``bist_start``
+     - 1
+     - regs, every mbist
+     - Strobe: the start is taken
+   * - ``bist_busy``
+     - 1
+     - regs, ingress and scheduler
+     - From the cycle after ``bist_start`` until every controller is done. Ready is low and deficits are held at zero.
+   * - ``bist_done``
+     - 8
+     - mbist, regs
+     - Level, from the end of its run until the next start or reset
+   * - ``bist_fail``
+     - 8 x 3
+     - mbist, regs
+     - Sticky fail flags of client ``c``'s macros (hi, lo, descriptor), cleared at start
+
+Wrappers
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+     - Contents
+   * - ``gfpm_sync``
+     - ``clk``, ``d``, ``q`` (parameter ``WIDTH``)
+     - Two flops a bit, off the scan chains. Stage names end in ``sync_stage1`` and ``sync_stage2``.
+   * - ``gfpm_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+     - One ``ICGx1_ASAP7_75t_L``; ``test_enable`` is ``scan_en``
+   * - ``gfpm_sram_128x64``
+     - functional and BIST ports, ``test_mode``
+     - One ``fakeregfile_128x64`` with its collar
+   * - ``gfpm_sram_32x46``
+     - functional and BIST ports, ``test_mode``
+     - One ``fakeregfile_32x46`` with its collar
+
+Both macros have separate read and write ports, a 218 ps access, 50 ps setup and hold, and a
+typical view only, so their timing figures are estimates. Their read data holds while the read
+enable is low. The write mask is tied high, because words are always written whole.
