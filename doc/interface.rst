@@ -115,7 +115,8 @@ each word. A frame is *open* from its start word until its end word or until it 
      - The frame is accepted, counted in FRAMES_ACCEPTED, and becomes eligible.
 
 Frames of 64 and 1,600 bytes are accepted, and frames of 63 and 1,601 bytes are dropped. A frame
-that is both bad and short is counted as bad.
+that is both bad and short is counted as bad. A frame that passes 1,600 bytes is counted as a
+length drop when it passes, whatever its end word says.
 
 Ready
 ^^^^^
@@ -219,8 +220,9 @@ clients by deficit round-robin:
 
 * Each client has a deficit in bytes, zero after reset. A client is *eligible* while it holds an
   accepted frame that has not been scheduled, whether it is enabled or not.
-* The scheduler visits clients in the order 0, 1, ..., 7, 0, ... A visit to client ``c`` begins
-  by adding its QUANTUM to its deficit. While the deficit is at least the length of its next
+* The scheduler visits clients in the order 0, 1, ..., 7, 0, ... After a core reset the first
+  visit goes to the lowest-numbered eligible client. A visit to client ``c`` begins by adding its
+  QUANTUM to its deficit. While the deficit is at least the length of its next
   frame, that frame is scheduled and its length is taken from the deficit.
 * The visit ends when the next frame is longer than the deficit, or when the client has no
   eligible frame at the moment its next frame would be scheduled. In the second case its deficit
