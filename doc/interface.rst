@@ -430,13 +430,21 @@ Resets seen from the AHB-Lite port
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * While the core is in reset, and until the bridge has seen the core leave reset, every transfer
-  to a mapped offset ends with ERROR and changes nothing.
-* A transfer in flight when the core enters reset ends with ERROR, however short the reset.
-  A write then may or may not have taken effect before the reset, and the reset clears it.
+  to a mapped offset ends with ERROR and changes nothing. A mapped transfer whose address phase
+  comes before the sixth rising edge of ``hclk`` after ``core_rst_n`` rises may still end with
+  ERROR. From that edge on transfers are served.
+* A transfer in flight when the core enters reset ends with ERROR, however short the reset, and
+  the answer comes within a few ``hclk`` cycles, not at the end of the reset. The one exception is
+  a reset whose pin falls within the last six ``hclk`` cycles of the transfer, when the core may
+  have completed the access. Such a transfer ends with OKAY, and the reset then clears what it
+  wrote.
 * A transfer in flight when the fabric enters reset gets no response, since the slave is reset. A
   write that the core had already taken completes in the core. No transfer completes twice or late.
-* The first transfer after either reset ends is served normally, also when its address phase is in
-  the first ``hclk`` cycle after ``hresetn`` rises.
+  ``ahb_ready`` must be high while ``hresetn`` is low, as AHB-Lite requires of the interconnect.
+* A transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises is held
+  with ``ahb_readyout`` low and served once the slave's reset has ended.
+* A mapped transfer takes about nine ``hclk`` cycles of data phase. Counters change two to three
+  core cycles after their event.
 
 Memory BIST
 -----------
