@@ -1,0 +1,106 @@
+module fakeregfile_128x64 (
+  rdata_out,
+  raddr_in,
+  ren_in,
+  rclk,
+  waddr_in,
+  wen_in,
+  wclk,
+  wdata_in,
+  wmask_in
+);
+
+  output reg [63:0] rdata_out;
+  input      [6:0]  raddr_in;
+  input             ren_in;
+  input             rclk;
+  input      [6:0]  waddr_in;
+  input             wen_in;
+  input             wclk;
+  input      [63:0] wdata_in;
+  input      [63:0] wmask_in;
+
+  reg [63:0]      memory [0:127];
+  reg             stuck_fault;   // bit 5 of word 3 held at 1
+  reg [8*512-1:0] fault_path;
+  reg [8*512-1:0] own_path;
+
+  // Backslashes and spaces are dropped and slashes read as dots before the paths are compared, so that an
+  // instance of a flat netlist named by one escaped identifier matches the hierarchical name too.
+  function [8*512-1:0] plain_path;
+    input [8*512-1:0] text;
+    integer i;
+    integer j;
+    reg [7:0] character;
+    begin
+      plain_path = {8*512{1'b0}};
+      j = 0;
+      for (i = 0; i < 512; i = i + 1) begin
+        character = text[8*i +: 8];
+        if (character != 8'h00 && character != "\\" && character != " ") begin
+          plain_path[8*j +: 8] = (character == "/") ? "." : character;
+          j = j + 1;
+        end
+      end
+    end
+  endfunction
+
+  function path_ends_with;
+    input [8*512-1:0] path;
+    input [8*512-1:0] tail;
+    integer i;
+    reg matching;
+    reg ended;
+    begin
+      matching = 1'b1;
+      ended = 1'b0;
+      path_ends_with = 1'b0;
+      for (i = 0; i < 512; i = i + 1) begin
+        if (!ended) begin
+          if (tail[8*i +: 8] == 8'h00) begin
+            ended = 1'b1;
+            path_ends_with = matching && i > 0 && (path[8*i +: 8] == "." || path[8*i +: 8] == 8'h00);
+          end else if (tail[8*i +: 8] != path[8*i +: 8]) begin
+            matching = 1'b0;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // FAULT SELECTION
+  initial begin
+    stuck_fault = 1'b0;
+    fault_path = {8*512{1'b0}};
+    if ($value$plusargs("mbist_fault=%s", fault_path)) begin
+      $sformat(own_path, "%m");
+      if (path_ends_with(plain_path(own_path), plain_path(fault_path))) begin
+        stuck_fault = 1'b1;
+        $display("fakeregfile_128x64: bit 5 of word 3 stuck at 1 in %m");
+      end
+    end
+  end
+
+  // WRITE PORT
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ PORT
+  // A read and a write of one word at the same edge are undefined in the macro, so the model returns unknowns.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && raddr_in == waddr_in) begin
+        rdata_out <= {64{1'bx}};
+        $display("fakeregfile_128x64: read and write of word %0d at one edge in %m", raddr_in);
+      end else if (stuck_fault && raddr_in == 7'd3) begin
+        rdata_out <= memory[raddr_in] | 64'h20;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule
