@@ -29,12 +29,25 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "gfpm_tb",
-    "files": ["tb/gfpm_tb.sv"],
-    "inc": [],
+    "files": ["tb/gfpm_tb_pkg.sv", "tb/gfpm_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=start_latency",
+      "+test=backlog",
+      "+test=drops",
+      "+test=backpressure",
+      "+test=drr",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=mbist",
+      "+test=mbist_fault +mbist_fault=g_client[5].u_buffer.u_sram_lo.u_macro",
+      "+test=controls"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gfpm_model.py",

@@ -129,8 +129,9 @@ Ready
 * the client's 2 KiB buffer or its 32-entry descriptor queue cannot take another word.
 
 Ready may fall and rise at any word, also inside a frame. With the output enabled no frame is ever
-lost to a full buffer or queue: the client is held back instead. A client holds up to 32 complete
-frames, and its buffer holds 128 words of 16 bytes.
+lost to a full buffer or queue: the client is held back instead. A client's buffer holds 128
+words of 16 bytes, of which up to 127 are in use, and ready falls once 125 are held. Every queued
+frame holds at least four words, so its 32-entry descriptor queue never limits it.
 
 Clearing a client's enable bit takes effect at the end of its open frame. The frame is completed,
 queued and sent, and ``client_ready`` is then low from the edge after its end word is transferred,
@@ -229,7 +230,7 @@ clients by deficit round-robin:
   returns to zero. The next visit goes to the next eligible client in order after ``c``.
 * A quantum is at least 1,600, so every visit schedules at least one frame.
 
-Frames are scheduled one ahead of the frame being sent. A frame starts in the stream at the first
+Frames are scheduled one ahead of the frame being sent, whether ``odu_enable`` is high or not. A frame starts in the stream at the first
 byte after the previous frame or idle frame ends, as soon as it is scheduled and its first words
 are ready. When no frame is ready at that byte, an idle frame is sent. At the full client load of
 100 Gb/s every enabled word is filled with frames, and idle frames go out only when no accepted
@@ -352,12 +353,12 @@ Register map
      - IDLE_FRAMES
      - RO
      - 0x00000000
-     - Idle frames sent
+     - Idle frames started in the stream, counted at their first byte
    * - 0x100 + 0x20c
      - QUANTUM
      - RW
      - 1600
-     - Bits 15:0, client ``c``'s quantum in bytes. A write below 1,600 is held as 1,600.
+     - Bits 15:0, client ``c``'s quantum in bytes. A write whose bits 15:0 are below 1,600 is held as 1,600.
    * - 0x104 + 0x20c
      - CHANNEL_ID
      - RW
