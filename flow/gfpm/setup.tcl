@@ -1,0 +1,56 @@
+# DESIGN
+set top_module gfpm
+set threads 6
+set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
+
+# LIBRARIES
+# The first flavor gives the flops, ties and clock buffers.
+set vts {L R SL}
+set primary_vt [lindex $vts 0]
+set slow_corner SS
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN*}
+
+# SYNTHESIS
+# Scan flops, clock gates and latches enter only by hand or by the flow's scripts.
+set synth_dont_use {SDF* ICG* DHL* DLL*}
+set synth_period_ps 889
+set synth_driver BUFx2
+set synth_load_ff 3.898
+
+# FLOORPLAN
+# Outline at 1.6:1 for 53% utilization of the cells of the first full synthesis (5,229 um2)
+# and the macros (5,312 um2), written down from scripts/outline.py and held from RTL freeze on.
+set utilization_target 0.53
+set die_area {0 0 183.168 114.48}
+set core_area {2.16 2.16 181.008 112.32}
+set site asap7sc7p5t
+set macro_halo 1.0
+set channel_min 14.0
+set tap_distance 25
+
+# POWER GRID
+set grid_pin_layer M9
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 0.4 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 0.4 pitch 21.6 offset 4.0}
+
+# SCAN
+set test_ports {test_mode scan_en}
+set scan_chains 16
+set scan_cell SDFHx1
+set lockup_cell DLLx1
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set cell_padding 1
+set routing_adjustment 0.25
+set setup_margin 0
+
+# TIMING
+set report_setup_paths 300
+set report_hold_paths 100

@@ -1,0 +1,51 @@
+Runs
+====
+
+The slice is built flat by the flow in ``flow/`` (``make synth floorplan place report``), from the
+full RTL with all 24 macros. Each run below is one pass of that flow on the netlist of its day. Timing
+is at SS with the ``func`` and ``bist`` constraints, 5% OCV (10% on the macros) and ideal clocks,
+with wire parasitics estimated from placement. Hold is shown at SS and FF and is not repaired before
+the clock tree. Nothing has been routed yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS func / bist (ps)
+     - TNS func / bist (ps)
+     - Hold WNS SS / FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - `place-1 <first-placement.rst>`_
+     - placement
+     - -12.6 / -12.6
+     - -20.4 / -20.4
+     - +17.1 / -12.3
+     - placement 0.099
+     - not routed
+     - 11,693 (59%)
+     - not counted
+   * - `place-2 <first-placement.rst>`_
+     - placement, trial global route
+     - -6.6 / -6.6
+     - -10.9 / -10.9
+     - +16.6 / -12.4
+     - placement 0.099, global route 0
+     - not routed
+     - 11,700 (59%)
+     - 41,451
+
+Area is that of the cells and macros as placed, with the utilization of the core in parentheses.
+Cells excludes taps, end caps and macros. The placement overflow is the global placer's final density
+overflow. The trial global route of place-2 and the flow's own checks are described in the records:
+
+* `first-placement.rst <first-placement.rst>`_: the first full-size synthesis and placement, which
+  fixed the outline and lists the paths for the RTL.
+* `flow-checks.rst <flow-checks.rst>`_: the checks that CI runs on the placed design, each seen to
+  fail on a damaged input, and the clock gates that the flow's timer cannot pass in ``bist``.
+
+The placed layout of place-2 is in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
+SLVT red), macros grey, M9 supply straps yellow.
