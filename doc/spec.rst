@@ -94,13 +94,16 @@ Data path
 Ingress
 ^^^^^^^
 
-The input register of each client sits at the west edge. The 64-to-128 gearbox pairs words into
-buffer words, and the write pointer advances once for every full buffer word. A frame is written
-from the word after the previous frame's last word. At the end word the ingress decides from the
-rules in the interface note: a dropped frame rewinds the write pointer to the frame's start, an
+The input register of each client sits at the west edge and takes the lane with no logic in front of
+it. Frame boundaries are followed from that register, so the end word of a disabled client is seen
+one cycle after its transfer, when ready must already be low. Such a client is therefore offered
+``client_ready`` only every other cycle while its frame is open. The 64-to-128 gearbox pairs words
+into buffer words, and the write pointer advances once for every full buffer word. A frame is
+written from the word after the previous frame's last word. At the end word the ingress decides from
+the rules in the interface note: a dropped frame rewinds the write pointer to the frame's start, an
 accepted frame pushes a descriptor. When the frame length modulo 16 is 1, 2 or 3 the last buffer
-word would hold only that many bytes. That word is not written, and its bytes go into the
-descriptor as the short tail. Every buffer word therefore holds at least four bytes of its frame.
+word would hold only that many bytes. That word is not written, and its bytes go into the descriptor
+as the short tail. Every buffer word therefore holds at least four bytes of its frame.
 
 Descriptors
 ^^^^^^^^^^^
@@ -114,11 +117,22 @@ Scheduler and reader
 ^^^^^^^^^^^^^^^^^^^^
 
 The scheduler runs the deficit round-robin of the interface note and registers one pick ahead of
-the reader. The reader issues one buffer read a cycle for the frame in hand and moves to the next
-pick without an idle cycle. It reserves a prefetch slot for every read it issues. A slot freed at
-edge E lets the reader load an address at E+1, the macro samples it at E+2, the entry is written at
+the reader. Its pop is registered, so a popped head stays in place for one cycle, and the
+scheduler takes the frame's fields from it in that cycle. No visit decides in the two cycles after
+a pop, which leaves the queues one pop every third cycle at most. A frame that begins a visit is
+offered to the reader in its decision cycle with only its client and start word, and the rest
+follows in the next cycle.
+
+The reader issues one buffer read a cycle for the frame in hand and moves to the next pick without
+an idle cycle. It reserves a prefetch slot for every read it issues. A slot freed at edge E lets the
+reader load an address at E+1, the macro samples it at E+2, the word reaches the prefetch queue at
 E+3 and can be popped at E+4. With a loop of four cycles a queue of four words supplies one word a
-cycle, so every depth from 4 to 12 holds full rate. ``PREFETCH_DEPTH`` is 8.
+cycle, so every depth from 4 to 12 holds full rate. ``PREFETCH_DEPTH`` is 12.
+
+The word from the macros lands in a single register of the prefetch queue, and also in the head
+register when the queue is empty, so the select after the macros drives two flops a bit. Its entry
+is written from the landing register one cycle later. The packer reads the head register, which a
+pop reloads through a clock gate.
 
 Header, packer and scrambler
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -152,7 +166,7 @@ Pipeline
    * - 5
      - The macro samples that address
    * - 6
-     - Prefetch queue entry
+     - Prefetch landing and head registers
    * - 7
      - Packer word register
    * - 8 and 9
@@ -183,7 +197,7 @@ Client side to egress
    * - ``desc_valid``
      - 8
      - desc queue, scheduler
-     - Client ``c`` holds an accepted frame that is not yet picked (registered)
+     - Client ``c`` holds an accepted frame in its head (registered). It stays high while the head is popped and is correct in the cycle after.
    * - ``desc_start``
      - 8 x 7
      - desc queue, scheduler
@@ -199,7 +213,7 @@ Client side to egress
    * - ``desc_pop``
      - 8
      - scheduler, desc queue
-     - The head is picked. Only while ``desc_valid``. The next head is valid in the next cycle if queued.
+     - The head is picked, registered one cycle after the scheduler's decision. Only while ``desc_valid``, at most one cycle in three. The head is replaced at the next edge, and the next head is valid in the next cycle if queued.
    * - ``buf_read``
      - 8
      - reader, buffer
@@ -215,7 +229,7 @@ Client side to egress
 
 A read presented on ``buf_read`` between edges t and t+1 is registered by the buffer at t+1, the
 macros sample it at t+2, and ``buf_rdata`` holds the word from t+2 to t+3. The reader's 8-to-1
-select writes it into a prefetch entry at t+3. Space in a buffer is freed by its reads, and the
+select writes it into the prefetch queue at t+3. Space in a buffer is freed by its reads, and the
 ingress must not write a word before the macro has read its old contents.
 
 Control to data path

@@ -1,6 +1,6 @@
 // Eight-client GFP-F multiplexer for one ODU4 payload.
 module gfpm #(
-  parameter int PREFETCH_DEPTH = 8
+  parameter int PREFETCH_DEPTH = 12
 ) (
   // CLIENTS
   input  logic [7:0]   client_valid,
@@ -73,12 +73,12 @@ module gfpm #(
   logic                take;
   logic                pick_valid;
   logic                offer_valid;
-  logic                offer_bypass;
-  logic [2:0]          offer_client;
+  logic [7:0]          offer_select;
   logic [6:0]          offer_start;
-  logic [10:0]         offer_length;
-  logic [6:0]          offer_reads;
-  logic [23:0]         offer_tail;
+  logic [2:0]          frame_client;
+  logic [6:0]          frame_reads;
+  logic [10:0]         frame_length;
+  logic [23:0]         frame_tail;
   logic                header_space;
   logic                prefetch_write_valid;
   logic [127:0]        prefetch_write_data;
@@ -272,12 +272,12 @@ module gfpm #(
     .take         (take),
     .pick_valid   (pick_valid),
     .offer_valid  (offer_valid),
-    .offer_bypass (offer_bypass),
-    .offer_client (offer_client),
+    .offer_select (offer_select),
     .offer_start  (offer_start),
-    .offer_length (offer_length),
-    .offer_reads  (offer_reads),
-    .offer_tail   (offer_tail)
+    .frame_client (frame_client),
+    .frame_reads  (frame_reads),
+    .frame_length (frame_length),
+    .frame_tail   (frame_tail)
   );
 
   gfpm_reader #(
@@ -287,9 +287,9 @@ module gfpm #(
     .core_reset    (core_reset),
     .pick_valid    (pick_valid),
     .offer_valid   (offer_valid),
-    .offer_client  (offer_client),
+    .offer_select  (offer_select),
     .offer_start   (offer_start),
-    .offer_reads   (offer_reads),
+    .frame_reads   (frame_reads),
     .header_space  (header_space),
     .take          (take),
     .buf_read      (buf_read),
@@ -308,6 +308,7 @@ module gfpm #(
   ) u_prefetch (
     .clk         (core_clk),
     .core_reset  (core_reset),
+    .scan_en     (scan_en),
     .write_valid (prefetch_write_valid),
     .write_data  (prefetch_write_data),
     .write_last  (prefetch_write_last),
@@ -323,10 +324,9 @@ module gfpm #(
     .core_reset    (core_reset),
     .channel_id    (channel_id),
     .desc_pop      (desc_pop),
-    .offer_bypass  (offer_bypass),
-    .offer_client  (offer_client),
-    .offer_length  (offer_length),
-    .offer_tail    (offer_tail),
+    .frame_client  (frame_client),
+    .frame_length  (frame_length),
+    .frame_tail    (frame_tail),
     .take          (take),
     .header_space  (header_space),
     .frame_start   (frame_start),

@@ -55,8 +55,9 @@ module gfpm_desc_queue (
   // ENTRY MOVES
   // Entries leave in order from the head flops, the macro output, the macro ring and a new push. The macro
   // output holds after a read, so it serves as a third stage. The head then stays valid under one pop every
-  // third cycle, and under two pops in a row after four cycles without a push or a pop. The macro's enables
-  // do not depend on desc_pop, which arrives late from the scheduler.
+  // third cycle, which is the scheduler's fastest rate, and under two pops in a row after four cycles
+  // without a push or a pop. desc_pop comes from a register in the scheduler and drives only the head and
+  // next loads here, not the macro's enables.
   assign pop = desc_pop & head_valid;
   assign stay_count = {1'b0, head_valid} + {1'b0, next_valid} - {1'b0, pop};
   assign take_held = held_valid && stay_count != 2'd2;

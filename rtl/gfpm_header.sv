@@ -6,10 +6,9 @@ module gfpm_header (
   // SCHEDULER AND READER
   input  logic [7:0][7:0] channel_id,
   input  logic [7:0]      desc_pop,
-  input  logic            offer_bypass,
-  input  logic [2:0]      offer_client,
-  input  logic [10:0]     offer_length,
-  input  logic [23:0]     offer_tail,
+  input  logic [2:0]      frame_client,     // frame taken at the last edge
+  input  logic [10:0]     frame_length,
+  input  logic [23:0]     frame_tail,
   input  logic            take,
   output logic            header_space,
 
@@ -26,7 +25,9 @@ module gfpm_header (
   localparam logic [15:0] TYPE_FIELD = 16'h0101;   // PTI 000, PFI 0, EXI 0001, UPI 0x01
 
   logic [7:0]  scheduled_id;
-  logic [7:0]  picked_id;        // channel ID of the frame in the scheduler's pick register
+  logic [7:0]  picked_id;        // channel ID of the frame last popped
+  logic [7:0]  taken_id;
+  logic        pending_due;      // the pending entry was taken at the last edge and is filled now
   logic        pending_valid;
   logic [10:0] pending_length;
   logic [23:0] pending_tail;
@@ -49,8 +50,9 @@ module gfpm_header (
   endfunction
 
   // CHANNEL ID AT SCHEDULING
-  // The ID is sampled in the cycle that pops the descriptor, whether the frame then waits in the
-  // scheduler's pick register or goes straight to the reader.
+  // The ID is sampled while desc_pop is high, one cycle after the decision. No frame is popped between a
+  // take and the next cycle, so in that cycle the taken frame's ID is the one sampled now, or else the
+  // last one held.
   always_comb begin
     scheduled_id = 8'h00;
     for (int c = 0; c < 8; c++) begin
@@ -64,24 +66,30 @@ module gfpm_header (
     end
   end
 
+  assign taken_id = |desc_pop ? scheduled_id : picked_id;
+
   // PENDING ENTRY
+  // The entry is reserved by the take and filled in the next cycle, when the scheduler presents the
+  // frame. It moves on from the cycle after that.
   assign header_space = !pending_valid;
-  assign move = pending_valid && (!header_valid || frame_start);
+  assign move = pending_valid && !pending_due && (!header_valid || frame_start);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       pending_valid <= 1'b0;
+      pending_due <= 1'b0;
     end else begin
       pending_valid <= take || (pending_valid && !move);
+      pending_due <= take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      pending_length <= offer_length;
-      pending_tail <= offer_tail;
-      pending_client <= offer_client;
-      pending_id <= offer_bypass ? scheduled_id : picked_id;
+    if (pending_due) begin
+      pending_length <= frame_length;
+      pending_tail <= frame_tail;
+      pending_client <= frame_client;
+      pending_id <= taken_id;
     end
   end
 

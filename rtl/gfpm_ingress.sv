@@ -34,12 +34,14 @@ module gfpm_ingress (
   input  logic        queue_empty
 );
 
-  logic        transfer;
-  logic        frame_open;       // after the words transferred so far
+  logic        lane_valid;
+  logic        ready_seen;       // client_ready in the cycle in which the lane was registered
+  logic        transfer;         // the input register holds a transferred word
+  logic        frame_open;       // after the words before the one in the input register
   logic        frame_open_next;
-  logic [7:0]  word_count;       // words of the open frame, the newest included
+  logic [7:0]  word_count;       // words of the open frame
+  logic [7:0]  count_now;        // the same with the word in the input register
   logic        frame_full;       // the open frame holds 1,600 bytes
-  logic        word_valid;
   logic        word_kept;        // the word belongs to a frame still open
   logic        word_cut;         // a start word ends the open frame
   logic        word_oversize;
@@ -63,19 +65,37 @@ module gfpm_ingress (
   logic [6:0]  held_words;
   logic        room;
 
-  // FRAME STATE AT THE PINS
-  // Frame boundaries are followed as words are transferred, because ready must fall on the edge after a
-  // disabled client's end word.
-  assign transfer = client_valid & client_ready;
+  // INPUT REGISTER
+  // The lane goes into flops with nothing in front, and the frame is followed from the flops.
+  always_ff @(posedge clk) begin
+    lane_valid <= client_valid;
+    word_sop <= client_sop;
+    word_eop <= client_eop;
+    word_bad <= client_bad;
+    word_bytes <= client_bytes;
+    word_data <= client_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= client_ready;
+    end
+  end
+
+  assign transfer = lane_valid && ready_seen;
+
+  // FRAME STATE
   assign frame_full = word_count == 8'd200;
 
   always_comb begin
     frame_open_next = frame_open;
     if (transfer) begin
-      if (client_sop) begin
-        frame_open_next = !client_eop;
+      if (word_sop) begin
+        frame_open_next = !word_eop;
       end else begin
-        frame_open_next = frame_open && !client_eop && !frame_full;
+        frame_open_next = frame_open && !word_eop && !frame_full;
       end
     end
   end
@@ -88,41 +108,22 @@ module gfpm_ingress (
     end
   end
 
+  assign count_now = word_sop ? 8'd1 : word_count + 8'd1;
+
   always_ff @(posedge clk) begin
-    if (transfer && client_sop) begin
-      word_count <= 8'd1;
-    end else if (transfer && frame_open) begin
-      word_count <= word_count + 8'd1;
+    if (transfer && (word_sop || frame_open)) begin
+      word_count <= count_now;
     end
   end
 
-  // INPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      word_valid <= 1'b0;
-      word_kept <= 1'b0;
-      word_cut <= 1'b0;
-      word_oversize <= 1'b0;
-    end else begin
-      word_valid <= transfer;
-      word_kept <= transfer && (client_sop || (frame_open && !frame_full));
-      word_cut <= transfer && client_sop && frame_open;
-      word_oversize <= transfer && !client_sop && frame_open && frame_full;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    word_sop <= client_sop;
-    word_eop <= client_eop;
-    word_bad <= client_bad;
-    word_bytes <= client_bytes;
-    word_data <= client_data;
-  end
+  assign word_kept = transfer && (word_sop || (frame_open && !frame_full));
+  assign word_cut = transfer && word_sop && frame_open;
+  assign word_oversize = transfer && !word_sop && frame_open && frame_full;
 
   // FRAME END
   // An odd word count puts the word in the upper half of a buffer word. When the frame ends there with
   // 1 to 3 bytes, the word is not written and its bytes go into the descriptor.
-  assign frame_length = (word_bytes == 3'd0) ? {word_count, 3'd0} : {word_count - 8'd1, word_bytes};
+  assign frame_length = (word_bytes == 3'd0) ? {count_now, 3'd0} : {word_sop ? 8'd0 : word_count, word_bytes};
   assign end_word = word_kept && word_eop;
   assign short_tail = frame_length[3:2] == 2'd0 && frame_length[1:0] != 2'd0;
   assign runt = frame_length[10:6] == 5'd0;
@@ -136,8 +137,8 @@ module gfpm_ingress (
   // BUFFER WRITES
   // The end word of a dropped frame is written like any other. The word lies beyond every held word, so
   // the write is harmless, and the rewind frees it again.
-  assign load_high = word_kept && word_count[0];
-  assign load_low = word_kept && !word_count[0];
+  assign load_high = word_kept && count_now[0];
+  assign load_low = word_kept && !count_now[0];
   assign write_data = word_data;
   assign write = load_low || (end_word && !short_tail);
   assign write_address = write_pointer;
@@ -184,6 +185,8 @@ module gfpm_ingress (
   // Two buffer words may still arrive after this decision takes effect, so the limit leaves room for them
   // and the held count stays below 128, where the 7-bit difference is exact. Every queued frame holds at
   // least four buffer words, so the buffer fills before the descriptor queue, which never needs a check.
+  // A disabled client with a frame open is offered every other cycle, because its end word is seen only
+  // in the input register and ready must be low on the edge after it.
   assign held_words = write_pointer - free_address;
   assign room = held_words <= 7'd125;
 
@@ -192,8 +195,8 @@ module gfpm_ingress (
       client_ready <= 1'b0;
       client_idle <= 1'b0;
     end else begin
-      client_ready <= !bist_busy && (client_enable || frame_open_next) && room;
-      client_idle <= !frame_open && !word_valid && held_words == 7'd0 && queue_empty;
+      client_ready <= !bist_busy && room && (client_enable || (frame_open_next && !client_ready));
+      client_idle <= !frame_open_next && !transfer && held_words == 7'd0 && queue_empty;
     end
   end
 

@@ -1,6 +1,6 @@
 // Buffer reader that moves the words of picked frames into the prefetch queue, one word a cycle.
 module gfpm_reader #(
-  parameter int PREFETCH_DEPTH = 8     // 4 to 12
+  parameter int PREFETCH_DEPTH = 12    // 4 to 12
 ) (
   input  logic              clk,
   input  logic              core_reset,
@@ -8,9 +8,9 @@ module gfpm_reader #(
   // SCHEDULER AND HEADER UNIT
   input  logic              pick_valid,
   input  logic              offer_valid,
-  input  logic [2:0]        offer_client,
+  input  logic [7:0]        offer_select,  // one-hot client
   input  logic [6:0]        offer_start,
-  input  logic [6:0]        offer_reads,
+  input  logic [6:0]        frame_reads,   // of the frame taken at the last edge
   input  logic              header_space,
   output logic              take,
 
@@ -31,12 +31,18 @@ module gfpm_reader #(
 );
 
   logic [3:0]              credit;       // queue slots neither filled nor reserved
+  logic                    loading;      // a frame was taken at the last edge, its read count arrives now
   logic [6:0]              remaining;    // reads still to issue for the frame in hand
-  logic [6:0]              address;
-  logic [2:0]              client;
+  logic [6:0]              address;      // word of the last read issued
+  logic [7:0]              client;       // one-hot
   logic                    credit_ok;
+  logic                    take_due;      // a take waits only for credit
+  logic                    body_due;      // a read of the frame in hand waits only for credit
   logic                    issue_body;
-  logic                    issue;
+  logic [3:0]              credit_popped;
+  logic [3:0]              credit_kept;
+  logic [6:0]              remaining_issued;
+  logic [6:0]              remaining_held;
   logic                    read_last;
   logic [7:0]              stage_select;  // one-hot client of the read that the buffer holds
   logic                    stage_last;
@@ -44,30 +50,37 @@ module gfpm_reader #(
 
   // ISSUE
   // A pop in this cycle frees its slot three edges before the read issued now fills one, so it counts as
-  // credit at once. That closes the refill loop in four cycles, which a four-word queue covers.
+  // credit at once. That closes the refill loop in four cycles, which a four-word queue covers. A take
+  // issues the frame's first read, and its read count follows in the next cycle. Every frame has at
+  // least three reads after its first, so that cycle always has one to issue.
   assign credit_ok = credit != 4'd0 || pop;
-  assign take = credit_ok && remaining == 7'd0 && offer_valid && header_space;
-  assign issue_body = credit_ok && remaining != 7'd0;
-  assign issue = take || issue_body;
+  assign take_due = remaining == 7'd0 && !loading && offer_valid && header_space;
+  assign body_due = loading || remaining != 7'd0;
+  assign take = credit_ok && take_due;
+  assign issue_body = credit_ok && body_due;
+
+  // The packer's pop arrives late, so the next credit and read count are formed for both of its values.
+  assign credit_popped = (take_due || body_due) ? credit : credit + 4'd1;
+  assign credit_kept = (credit != 4'd0 && (take_due || body_due)) ? credit - 4'd1 : credit;
+  assign remaining_issued = loading ? frame_reads - 7'd1 : (body_due ? remaining - 7'd1 : remaining);
+  assign remaining_held = loading ? frame_reads : remaining;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       credit <= 4'(PREFETCH_DEPTH);
+      loading <= 1'b0;
       remaining <= 7'd0;
     end else begin
-      credit <= credit - {3'd0, issue} + {3'd0, pop};
-      if (take) begin
-        remaining <= offer_reads;
-      end else if (issue_body) begin
-        remaining <= remaining - 7'd1;
-      end
+      credit <= pop ? credit_popped : credit_kept;
+      loading <= take;
+      remaining <= credit_ok ? remaining_issued : remaining_held;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      address <= offer_start + 7'd1;
-      client <= offer_client;
+      address <= offer_start;
+      client <= offer_select;
     end else if (issue_body) begin
       address <= address + 7'd1;
     end
@@ -78,17 +91,17 @@ module gfpm_reader #(
     if (core_reset) begin
       buf_read <= 8'd0;
     end else if (take) begin
-      buf_read <= 8'd1 << offer_client;
+      buf_read <= offer_select;
     end else if (issue_body) begin
-      buf_read <= 8'd1 << client;
+      buf_read <= client;
     end else begin
       buf_read <= 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    buf_read_addr <= take ? offer_start : address;
-    read_last <= remaining == 7'd1;
+    buf_read_addr <= take ? offer_start : address + 7'd1;
+    read_last <= !loading && remaining == 7'd1;
   end
 
   // RETURN PIPELINE
@@ -120,7 +133,7 @@ module gfpm_reader #(
 
   // IDLE
   always_ff @(posedge clk) begin
-    egress_idle <= !pick_valid && remaining == 7'd0 && !head_valid
+    egress_idle <= !pick_valid && !loading && remaining == 7'd0 && !head_valid
                 && buf_read == 8'd0 && stage_select == 8'd0 && write_select == 8'd0;
   end
 

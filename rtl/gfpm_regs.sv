@@ -76,15 +76,18 @@ module gfpm_regs (
   logic [7:0]                dropped_bad_strobe;
   logic [7:0]                dropped_length_strobe;
   logic [7:0]                started_strobe;
-  logic [10:0]               started_length;
+  logic [7:0][10:0]          started_bytes;   // length of a started frame, at its client
   logic [2:0]                idle_count;
   logic [COUNTERS-1:0][10:0] increment;
   logic [COUNTERS-1:0][15:0] count_low;
   logic [COUNTERS-1:0][15:0] count_high;
   logic [COUNTERS-1:0]       count_carry;
   logic [COUNTERS-1:0][32:0] count_value;
-  logic [7:0][32:0]          client_value;
-  logic [32:0]               global_value;
+  logic                      read_step;       // second cycle of a read
+  logic [COUNTERS-1:0]       read_count;      // one-hot selects of the read
+  logic [7:0]                read_quantum;
+  logic [7:0]                read_channel;
+  logic [7:0]                read_global;     // by register number
   logic [32:0]               read_value;
   logic [32:0]               read_hold;
   logic                      done_pending;
@@ -177,8 +180,11 @@ module gfpm_regs (
     end
   end
 
+  // The length goes to its client's counter as it is registered, so that the adder starts from a flop.
   always_ff @(posedge core_clk) begin
-    started_length <= frame_started_length;
+    for (int c = 0; c < 8; c++) begin
+      started_bytes[c] <= (frame_started[c] && !core_reset) ? frame_started_length : 11'd0;
+    end
   end
 
   always_comb begin
@@ -187,7 +193,7 @@ module gfpm_regs (
       increment[5*c+DROPPED_BAD] = {10'd0, dropped_bad_strobe[c]};
       increment[5*c+DROPPED_LENGTH] = {10'd0, dropped_length_strobe[c]};
       increment[5*c+SENT] = {10'd0, started_strobe[c]};
-      increment[5*c+BYTES] = started_strobe[c] ? started_length : 11'd0;
+      increment[5*c+BYTES] = started_bytes[c];
     end
     increment[IDLE_COUNTER] = {8'd0, idle_count};
   end
@@ -216,52 +222,61 @@ module gfpm_regs (
     end
   end
 
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      case (register_number)
-        CLIENT_QUANTUM: client_value[c] = plain({16'd0, quantum[c]});
-        CLIENT_CHANNEL_ID: client_value[c] = plain({24'd0, channel_id[c]});
-        CLIENT_FRAMES_ACCEPTED: client_value[c] = count_value[5*c+ACCEPTED];
-        CLIENT_FRAMES_DROPPED_BAD: client_value[c] = count_value[5*c+DROPPED_BAD];
-        CLIENT_FRAMES_DROPPED_LENGTH: client_value[c] = count_value[5*c+DROPPED_LENGTH];
-        CLIENT_FRAMES_SENT: client_value[c] = count_value[5*c+SENT];
-        CLIENT_BYTES_SENT: client_value[c] = count_value[5*c+BYTES];
-        default: client_value[c] = 33'd0;
-      endcase
+  // The address is decoded into one-hot selects in the first cycle of a read, and the selected value is
+  // taken in the second. That keeps the fanout of the address bits apart from the 57-way select. The
+  // pending carry is added on the way out in the third cycle, which the bridge samples with reg_done.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      read_step <= 1'b0;
+    end else begin
+      read_step <= reg_read;
     end
   end
 
-  always_comb begin
-    case (register_number)
-      GLOBAL_ID: global_value = plain(BLOCK_ID);
-      GLOBAL_CLIENT_ENABLE: global_value = plain({24'd0, client_enable});
-      GLOBAL_BIST_STATUS: global_value = plain({29'd0, |bist_fail, bist_busy, bist_status_done});
-      GLOBAL_BIST_FAIL: global_value = plain({8'd0, bist_fail});
-      GLOBAL_BIST_CYCLES: global_value = plain({16'd0, bist_cycles});
-      GLOBAL_IDLE_FRAMES: global_value = count_value[IDLE_COUNTER];
-      default: global_value = 33'd0;
-    endcase
+  always_ff @(posedge core_clk) begin
+    for (int r = 0; r < 8; r++) begin
+      read_global[r] <= global_select && register_number == 3'(r);
+    end
+    for (int c = 0; c < 8; c++) begin
+      read_quantum[c] <= client_select && client_number == 3'(c) && register_number == CLIENT_QUANTUM;
+      read_channel[c] <= client_select && client_number == 3'(c) && register_number == CLIENT_CHANNEL_ID;
+      read_count[5*c+ACCEPTED] <= client_select && client_number == 3'(c)
+                                  && register_number == CLIENT_FRAMES_ACCEPTED;
+      read_count[5*c+DROPPED_BAD] <= client_select && client_number == 3'(c)
+                                     && register_number == CLIENT_FRAMES_DROPPED_BAD;
+      read_count[5*c+DROPPED_LENGTH] <= client_select && client_number == 3'(c)
+                                        && register_number == CLIENT_FRAMES_DROPPED_LENGTH;
+      read_count[5*c+SENT] <= client_select && client_number == 3'(c) && register_number == CLIENT_FRAMES_SENT;
+      read_count[5*c+BYTES] <= client_select && client_number == 3'(c) && register_number == CLIENT_BYTES_SENT;
+    end
+    read_count[IDLE_COUNTER] <= global_select && register_number == GLOBAL_IDLE_FRAMES;
   end
 
   always_comb begin
-    read_value = 33'd0;
-    if (global_select) begin
-      read_value = global_value;
-    end else if (client_select) begin
-      read_value = client_value[client_number];
+    read_value = ({33{read_global[GLOBAL_ID]}} & plain(BLOCK_ID))
+               | ({33{read_global[GLOBAL_CLIENT_ENABLE]}} & plain({24'd0, client_enable}))
+               | ({33{read_global[GLOBAL_BIST_STATUS]}} & plain({29'd0, |bist_fail, bist_busy, bist_status_done}))
+               | ({33{read_global[GLOBAL_BIST_FAIL]}} & plain({8'd0, bist_fail}))
+               | ({33{read_global[GLOBAL_BIST_CYCLES]}} & plain({16'd0, bist_cycles}));
+    for (int c = 0; c < 8; c++) begin
+      read_value = read_value | ({33{read_quantum[c]}} & plain({16'd0, quantum[c]}))
+                              | ({33{read_channel[c]}} & plain({24'd0, channel_id[c]}));
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_value = read_value | ({33{read_count[i]}} & count_value[i]);
     end
   end
 
   // ANSWER
-  // Two cycles for every access, so a read can add the pending carry into the high half.
   always_ff @(posedge core_clk) begin
-    if (reg_read) begin
+    if (read_step) begin
       read_hold <= read_value;
     end else begin
       read_hold <= 33'd0;
     end
-    reg_rdata <= {read_hold[32:17] + {15'd0, read_hold[16]}, read_hold[15:0]};
   end
+
+  assign reg_rdata = {read_hold[32:17] + {15'd0, read_hold[16]}, read_hold[15:0]};
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

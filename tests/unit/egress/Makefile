@@ -1,6 +1,7 @@
 ROOT := ../../..
 OUT := $(ROOT)/build/egress/unit
-RTL := $(addprefix $(ROOT)/rtl/,gfpm_scheduler.sv gfpm_reader.sv gfpm_prefetch.sv gfpm_header.sv gfpm_packer.sv gfpm_scrambler.sv)
+RTL := $(ROOT)/sim/cells/ICGx1_ASAP7_75t_L.v \
+	$(addprefix $(ROOT)/rtl/,gfpm_clock_gate.sv gfpm_scheduler.sv gfpm_reader.sv gfpm_prefetch.sv gfpm_header.sv gfpm_packer.sv gfpm_scrambler.sv)
 DEPTHS := 4 8 12
 LENGTHS := 64 65 66 67 68 1522 1600
 VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT --x-assign unique --x-initial unique --top-module egress_tb

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module egress_tb;
 
-  parameter int PREFETCH_DEPTH = 8;
+  parameter int PREFETCH_DEPTH = 12;
 
   localparam int MAX_FRAMES = 16384;
   localparam logic [31:0] CORE_MASK = 32'hB6AB31E0;
@@ -50,12 +50,12 @@ module egress_tb;
   logic              take;
   logic              pick_valid;
   logic              offer_valid;
-  logic              offer_bypass;
-  logic [2:0]        offer_client;
+  logic [7:0]        offer_select;
   logic [6:0]        offer_start;
-  logic [10:0]       offer_length;
-  logic [6:0]        offer_reads;
-  logic [23:0]       offer_tail;
+  logic [2:0]        taken_client;
+  logic [6:0]        taken_reads;
+  logic [10:0]       taken_length;
+  logic [23:0]       taken_tail;
   logic              header_space;
   logic              header_valid;
   logic [95:0]       header_bytes;
@@ -89,12 +89,12 @@ module egress_tb;
     .take         (take),
     .pick_valid   (pick_valid),
     .offer_valid  (offer_valid),
-    .offer_bypass (offer_bypass),
-    .offer_client (offer_client),
+    .offer_select (offer_select),
     .offer_start  (offer_start),
-    .offer_length (offer_length),
-    .offer_reads  (offer_reads),
-    .offer_tail   (offer_tail)
+    .frame_client (taken_client),
+    .frame_reads  (taken_reads),
+    .frame_length (taken_length),
+    .frame_tail   (taken_tail)
   );
 
   gfpm_reader #(.PREFETCH_DEPTH(PREFETCH_DEPTH)) u_reader (
@@ -102,9 +102,9 @@ module egress_tb;
     .core_reset    (core_reset),
     .pick_valid    (pick_valid),
     .offer_valid   (offer_valid),
-    .offer_client  (offer_client),
+    .offer_select  (offer_select),
     .offer_start   (offer_start),
-    .offer_reads   (offer_reads),
+    .frame_reads   (taken_reads),
     .header_space  (header_space),
     .take          (take),
     .buf_read      (buf_read),
@@ -121,6 +121,7 @@ module egress_tb;
   gfpm_prefetch #(.PREFETCH_DEPTH(PREFETCH_DEPTH)) u_prefetch (
     .clk         (clk),
     .core_reset  (core_reset),
+    .scan_en     (1'b0),
     .write_valid (write_valid),
     .write_data  (write_data),
     .write_last  (write_last),
@@ -136,10 +137,9 @@ module egress_tb;
     .core_reset    (core_reset),
     .channel_id    (channel_id),
     .desc_pop      (desc_pop),
-    .offer_bypass  (offer_bypass),
-    .offer_client  (offer_client),
-    .offer_length  (offer_length),
-    .offer_tail    (offer_tail),
+    .frame_client  (taken_client),
+    .frame_length  (taken_length),
+    .frame_tail    (taken_tail),
     .take          (take),
     .header_space  (header_space),
     .frame_start   (frame_start),
