@@ -126,7 +126,7 @@ ci-flow: $(BUILD_DIR)/3_2_scan.odb
 	@$(PYTHON) scripts/check_log.py $(LOGS)/ci_checks.log $(words $(MODES))
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci -j $(THREADS)
 
 # The README's test command: every CI step runs, and the summary line counts them.
 CI_STEPS := model ci-signoff ci-flow early check-floorplan check-floorplan-bad

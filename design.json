@@ -36,16 +36,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=start_latency",
       "+test=backlog",
       "+test=drops",
       "+test=backpressure",
       "+test=drr",
-      "+test=registers",
+      "+test=registers,start_latency",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=mbist",
       "+test=mbist_fault +mbist_fault=g_client[5].u_buffer.u_sram_lo.u_macro",
+      "+test=mbist_fault +mbist_fault=g_client[2].u_desc_queue.u_sram.u_macro",
       "+test=controls"
     ]
   },

@@ -18,11 +18,11 @@ set synth_driver BUFx2
 set synth_load_ff 3.898
 
 # FLOORPLAN
-# Outline at 1.6:1 for 53% utilization of the cells of the first full synthesis (5,229 um2)
-# and the macros (5,312 um2), written down from scripts/outline.py and held from RTL freeze on.
+# Outline at 1.6:1 for 53% utilization of the synthesized cells (5,856 um2) and the
+# macros (5,312 um2), written down from scripts/outline.py and held from RTL freeze on.
 set utilization_target 0.53
-set die_area {0 0 183.168 114.48}
-set core_area {2.16 2.16 181.008 112.32}
+set die_area {0 0 190.08 118.8}
+set core_area {2.16 2.16 187.92 116.64}
 set site asap7sc7p5t
 set macro_halo 1.0
 set channel_min 14.0
