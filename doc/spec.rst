@@ -175,6 +175,83 @@ Pipeline
 With the start latency counted as in the interface note (both edges included) a frame starts after
 9 cycles, against the 12 allowed.
 
+Sizes and margins
+-----------------
+
+Outline
+^^^^^^^
+
+The first synthesis of the RTL at ``PREFETCH_DEPTH`` 12 gives 43,335 standard cells of 5,856 um2,
+and the 24 macros take 5,312 um2 of layout (16 of 8.36 by 33.6 um and 8 of 6.08 by 16.8 um). At 53%
+utilization the core needs 21,071 um2. ``scripts/outline.py`` keeps the core edges on 2.16 um
+steps, a common multiple of the row height, the site and the M4 and M5 pitches, so that macros flush
+with the north edge keep their pins on track, and adds a 2.16 um margin for the pins:
+
+* core 185.76 by 114.48 um (21,266 um2, 52.5% at the synthesized area),
+* die 190.08 by 118.8 um, 1.600:1.
+
+Macro rows
+^^^^^^^^^^
+
+A row of four clients is 91.2 um of macros (four times two 8.36 um buffers and one 6.08 um
+descriptor macro) and six channels of 14 um, 175.2 um in all. The core is 185.76 um wide, so
+10.56 um are spare. Half widens the six channels to 14.88 um and half goes to the west end
+(5.28 um), where the ingress registers sit. Channels of 14 um or more get their own tap rows. The
+two rows are 33.6 um high each, which leaves a middle band of 47.3 um for the scheduler, reader,
+header unit, packer, registers and BIST control.
+
+Macro read path
+^^^^^^^^^^^^^^^
+
+The read path starts at the macro clock and ends in the prefetch landing register: 218 ps access
+plus the 10% derate of the typical-only view (240 ps), the collar's test-mode mux, the reader's
+8-to-1 select, and wire from the farthest macro across the die. The macro clock pins hang early on
+the register tree, which shortens this path by the difference of the arrivals. The specification
+asks for 50 ps of setup slack on every functional macro path. ``make check-macro-paths`` measures
+it. At placement of the first RTL the worst path out of a macro kept 71 ps and the worst path in
+kept 566 ps, because every macro input is driven from a collar register beside the macro. These
+figures rest on the typical-only macro view and are estimates.
+
+Credit loop and start latency
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The reader's credit loop is four cycles (pop, address, macro, landing register), so any depth of
+four or more supplies one word a cycle. Depth 12 was chosen for the size plan, not for rate. The
+start latency as the interface note counts it is 9 cycles in the bench (``+test=start_latency``),
+against the 12 allowed.
+
+BIST
+^^^^
+
+March C- is ten operations a word, one operation a cycle. The 128-word buffer macros set the
+length at 1,280 operations, and a run takes 1,283 cycles from start to done, against the 10,000
+allowed. The descriptor macros finish within the same run.
+
+Scan
+^^^^
+
+Synthesis maps 8,634 flops, of which 10 are synchronizer stages that stay off the chains. The other
+8,624 form 16 chains of 539 flops each, within the 5% that the specification allows.
+
+Size
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells
+   * - Synthesis
+     - 43,335
+   * - Placement, with port and repair buffers and ties
+     - 44,929
+   * - Plan as placed, with clock tree and hold buffers
+     - about 50,000
+
+The plan's estimate of 8,000 um2 of cells was high: synthesis gives 5,856 um2, so the outline is
+smaller than the plan's 200 by 125 um. The cell count is measured again after the clock tree and
+hold repair, and the planned size is corrected here if it is still off 50,000.
+
 Unit interfaces
 ---------------
 

@@ -37,6 +37,15 @@ the clock tree. Nothing has been routed yet, so there is no DRC count.
      - not routed
      - 11,700 (59%)
      - 41,451
+   * - `place-3 <pop-loop.rst>`_
+     - placement, trial global route
+     - +3.7 / +3.7
+     - 0 / 0
+     - +17.2 / -12.0
+     - global route overflowed (see record)
+     - not routed
+     - 12,393 (58%)
+     - 44,929
 
 Area is that of the cells and macros as placed, with the utilization of the core in parentheses.
 Cells excludes taps, end caps and macros. The placement overflow is the global placer's final density
@@ -44,6 +53,8 @@ overflow. The trial global route of place-2 and the flow's own checks are descri
 
 * `first-placement.rst <first-placement.rst>`_: the first full-size synthesis and placement, which
   fixed the outline and lists the paths for the RTL.
+* `pop-loop.rst <pop-loop.rst>`_: the RTL change that the trial route of place-2 called for, the new
+  outline, and place-3.
 * `flow-checks.rst <flow-checks.rst>`_: the checks that CI runs on the placed design, each seen to
   fail on a damaged input, and the clock gates that the flow's timer cannot pass in ``bist``.
 
