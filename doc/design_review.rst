@@ -46,7 +46,7 @@ First round
      - The start is taken only with every client disabled and every buffer, queue, the reader and
        the prefetch queue empty, else the write ends with ERROR. Ready stays low during the run,
        and pointers, counts and deficits are cleared at its end.
-     - ``bist``
+     - ``mbist``
    * - R4
      - Client 1's quantum written as 64. A lone 1,600-byte frame then needs 25 rounds, starts about
        32 cycles after its end word, and idle frames go out meanwhile. A quantum of 0 never sends.
@@ -89,14 +89,14 @@ Second round
      - high
      - A disabled client finishes its open frame and then holds ready low. Frames already queued
        stay eligible and are sent. Enables reset to 0.
-     - ``bist`` (disable with frames queued, drain, then start)
+     - ``mbist`` (disable with frames queued, drain, then start), ``controls``
    * - S2
      - The core is reset 400 bytes into a 1,000-byte frame. The MAC sends the other 600 bytes with a
        good end word, and they leave as a valid frame.
      - high
      - After reset each ingress discards words up to the next start word. A word without a start
        word and no open frame is always discarded. The reference model has the same rule.
-     - ``core_reset``, model tests
+     - ``core_reset``, ``drops``, model tests
    * - S3
      - An AHB write in the first ``hclk`` cycle after ``hresetn`` rises. The slave is still in its
        synchronized reset, doesn't capture the address phase, and later answers OKAY for a write it
@@ -112,7 +112,9 @@ Second round
      - medium
      - ``shift.sdc`` sets ``test_mode`` 1 and leaves ``scan_en`` free, so shift and capture are
        timed at 5 ns with ``hclk`` and ``core_clk`` related, hold included.
-     - Sign-off timing in ``shift`` at the slow and fast corners
+     - Timing of ``shift`` at SS and FF in the flow's reports and in sign-off. A first trial route of
+       the earlier RTL read 51 hold misses at FF in ``shift`` (worst -32.9 ps), so this case is
+       still open until hold repair covers the shift mode.
    * - S5
      - A core reset of one core cycle with an AHB read in flight. The core-up flag is low for less
        than an ``hclk`` period, the slave never sees it, and each side waits for the other.
