@@ -45,6 +45,10 @@ $(LIB_COPIES):
 		case $$view in *.gz) gunzip -c $$view > $(@D)/$$name ;; *) cp $$view $(@D)/$$name ;; esac; \
 	done
 	@cp $(PLATFORM_DIR)/lib/NLDM/fakeregfile_*.lib $(@D)/
+	@# OpenSTA passes no clock edge through a clock gate whose enable is held at 1 while the
+	@# gate's clock arc carries this condition, which leaves the BIST collars untimed in bist.
+	@# The condition is dropped from the copies, as sign-off does in its own.
+	@sed -i '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $(@D)/asap7sc7p5t_SEQ_*.lib
 	@touch $@
 
 # STAGE STAMPS
