@@ -37,6 +37,15 @@ the clock tree. Nothing has been routed yet, so there is no DRC count.
      - not routed
      - 11,700 (59%)
      - 41,451
+   * - `route-1 <first-route.rst>`_
+     - detailed route (of place-2)
+     - -34.2 / -34.2
+     - -852.7 / -854.6
+     - SS met / FF -1.8 (shift FF -32.9)
+     - global route 0
+     - 0 router, 0 antenna
+     - not counted
+     - not counted
    * - `place-3 <pop-loop.rst>`_
      - placement, trial global route
      - +3.7 / +3.7
@@ -55,6 +64,8 @@ overflow. The trial global route of place-2 and the flow's own checks are descri
   fixed the outline and lists the paths for the RTL.
 * `pop-loop.rst <pop-loop.rst>`_: the RTL change that the trial route of place-2 called for, the new
   outline, and place-3.
+* `first-route.rst <first-route.rst>`_: a first clock tree and detailed route of place-2, made to
+  learn the back end while the RTL changed.
 * `flow-checks.rst <flow-checks.rst>`_: the checks that CI runs on the placed design, each seen to
   fail on a damaged input, and the clock gates that the flow's timer cannot pass in ``bist``.
 

@@ -1,0 +1,75 @@
+BACKEND_THREADS := 8
+BACKEND_OPENROAD := nice openroad -no_splash -no_init -threads $(BACKEND_THREADS) -exit
+REPORT_OPENROAD := nice openroad -no_splash -no_init -threads 2 -exit
+BACKEND_TCL := flow/lib/kit.tcl flow/lib/common.tcl $(DESIGN_DIR)/clock.tcl scripts/backend_timing.tcl
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+	asap7sc7p5t_28_SL_220121a.gds)
+export BACKEND_THREADS
+
+.PHONY: cts route final gds
+
+# Reports of one stage in every mode at SS and FF, and of the clocks at SS, FF and TT,
+# four sessions at a time with two threads each
+# $(1): stage, $(2): parasitics
+stage_reports = @printf '%s\n' 'func SS' 'func FF' 'func TT' 'bist SS' 'bist FF' 'shift SS' 'shift FF' | \
+	xargs -P 4 -L 1 sh -c 'STAGE=$(1) MODE=$$0 CORNER=$$1 PARASITICS=$(2) BACKEND_THREADS=2 \
+		$(REPORT_OPENROAD) scripts/stage_report.tcl > $(LOGS)/$(1)_report_$$0_$$1.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/$(1)_report_$$0_$$1.log; exit 255; }'; \
+	$(PYTHON) scripts/backend_summary.py $(REPORTS) $(1) > $(REPORTS)/$(1)_summary.txt; \
+	status=$$?; cat $(REPORTS)/$(1)_summary.txt; exit $$status
+
+# STAGE STAMPS
+$(STAMPS)/cts.sha: $(BUILD_DIR)/3_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) flow/lib/cts.tcl scripts/repair_round.tcl $(BACKEND_TCL) \
+		--sections $(SETUP):DESIGN,LIBRARIES,PLACEMENT
+
+$(STAMPS)/route.sha: $(BUILD_DIR)/4_cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) flow/lib/route.tcl $(BACKEND_TCL) \
+		--sections $(SETUP):DESIGN,LIBRARIES,PLACEMENT
+
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) $(DESIGN_DIR)/eco.tcl flow/lib/finish.tcl $(BACKEND_TCL) \
+		--sections $(SETUP):DESIGN,LIBRARIES,PLACEMENT
+
+$(STAMPS)/gds.sha: $(BUILD_DIR)/6_final.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD_DIR)/6_final.def scripts/gds_stream.py $(KLAYOUT_TECH) $(CELL_GDS) \
+		--setting "lefs=$(LEF_FILES)"
+
+# CLOCK TREE
+# The tree is built in func at SS, then timing is repaired once in each mode, with both
+# corners loaded, since a session holds one set of constraints.
+cts: $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha $(LIB_COPIES)
+	$(call timed,cts_tree,4_1_tree,$(BACKEND_OPENROAD) flow/lib/cts.tcl)
+	$(call timed,cts_func,4_2_func,MODE=func INPUT=4_1_tree OUTPUT=4_2_func PARASITICS=placement \
+		$(BACKEND_OPENROAD) scripts/repair_round.tcl)
+	$(call timed,cts_bist,4_3_bist,MODE=bist INPUT=4_2_func OUTPUT=4_3_bist PARASITICS=placement \
+		$(BACKEND_OPENROAD) scripts/repair_round.tcl)
+	$(call timed,cts_shift,4_4_shift,MODE=shift INPUT=4_3_bist OUTPUT=4_4_shift PARASITICS=placement \
+		$(BACKEND_OPENROAD) scripts/repair_round.tcl)
+	@cp $(BUILD_DIR)/4_4_shift.odb $@
+	$(call stage_reports,4_cts,placement)
+
+# ROUTING
+# Detailed routing starts from the global routes only when they show no overflow.
+route: $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
+	$(call timed,global_route,5_1_grt,ROUTE_STEP=global $(BACKEND_OPENROAD) flow/lib/route.tcl)
+	$(call timed,detail_route,5_2_route,ROUTE_STEP=detail $(BACKEND_OPENROAD) flow/lib/route.tcl)
+	$(call stage_reports,5_route,extracted)
+
+# FINAL DATABASE
+final: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
+	$(call timed,eco,5_3_eco,$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl)
+	$(call timed,finish,6_1_finish,INPUT=5_3_eco $(BACKEND_OPENROAD) flow/lib/finish.tcl)
+	$(call stage_reports,6_final,extracted)
+
+# GDS
+# fakeregfile has no layout in the kit and stays an empty cell, a black box to the decks.
+gds: $(BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	$(call timed,gds,6_2_gds,nice $(PYTHON_EXE) scripts/gds_stream.py $(BUILD_DIR)/6_final.def $@ --top $(DESIGN) \
+		--tech $(KLAYOUT_TECH) $(addprefix --lef ,$(LEF_FILES)) $(addprefix --cells ,$(CELL_GDS)) \
+		--no-layout 'fakeregfile_.*')

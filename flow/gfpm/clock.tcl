@@ -1,0 +1,32 @@
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 16
+set clock_cluster_diameter 25      ;# um, short leaf nets on the routed tree
+set port_register_skew_ps 30
+set clock_slew_limit_ps 60          ;# clock pins at typical
+
+# MACRO CLOCK PINS
+# The tree builder would put the 24 macros on a tree of their own. Their clock pins are
+# taken off core_clk before the tree is built. Each macro then gets a buffer of its own
+# beside its pins, so that their 50 fF stays off the register tree. The buffer takes its
+# clock where the collar's clock gate takes its own, so the pins see the clock at the
+# gate's output, one level above the write data registers that face the macro. That
+# covers most of the macros' 50 ps hold, and the gate's tree is short and lies beside the
+# macro, so the register tree carries no extra load.
+set macro_clock_pin_names {rclk wclk}
+set macro_facing_pins {wdata_in*}
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+
+# REPAIR AFTER THE TREE
+# Hold is repaired at both corners with a margin, because the flat sign-off timer and
+# the extracted wires read hold a few picoseconds worse than the placement estimate.
+set setup_margin_ps 10
+set hold_margin_ps 5
+
+# The specification keeps 50 ps of setup slack on functional paths into and out of the
+# macros. Repair sessions give the clock pins that capture those paths the SDC's 25 ps
+# of setup uncertainty and that 50 ps on top.
+set macro_path_uncertainty_ps 75
+set repair_modes {func bist shift}
+set setup_modes {func bist}         ;# shift runs at 5 ns, so it gets hold repair only

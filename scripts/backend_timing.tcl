@@ -1,0 +1,107 @@
+set corners {SS FF}
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# The two clocks are asynchronous and their crossings carry a max delay, so the
+# search for a common period finds none.
+suppress_message STA 1010
+
+# LIBRARIES AT BOTH CORNERS
+# OpenROAD keeps one set of constraints a session, so each mode gets its own session
+# with the slow and the fast corner loaded together.
+proc read_corner_libraries {} {
+    global corners vts
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [liberty_files $corner $vts] [macro_liberty_files]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# PARASITICS
+# placement: estimate from the placement; global_route: from the stored guides;
+# extracted: from the routed wires, written as SPEF and read for each corner, since
+# the timer sees an extraction only through a SPEF.
+proc read_parasitics {kind spef} {
+    global corners platform_dir
+    switch $kind {
+        placement {
+            estimate_parasitics -placement
+        }
+        global_route {
+            estimate_parasitics -global_routing
+        }
+        extracted {
+            if {![file exists $spef]} {
+                define_process_corner -ext_model_index 0 X
+                extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+                write_spef $spef
+            }
+            foreach corner $corners {
+                read_spef -corner $corner $spef
+            }
+        }
+        default {
+            error "unknown parasitics $kind"
+        }
+    }
+}
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival at the registers, which the SDC
+# measures when it is read with the tree built, so parasitics come first. The SDC's
+# port loads then need the parasitics again.
+proc read_mode_constraints {mode kind spef} {
+    global sdc_dir
+    set_propagated_clock [all_clocks]
+    read_parasitics $kind $spef
+    set ::clock_tree_built 1
+    read_sdc $sdc_dir/$mode.sdc
+    read_parasitics $kind $spef
+}
+
+# MACRO PATH MARGIN
+# For repair only: the macros' own clock pins capture the paths into them, and the
+# registers that the read data reaches capture the paths out of them.
+proc tighten_macro_paths {uncertainty_ps} {
+    set macros [get_cells -filter {ref_name =~ fakeregfile_*} *]
+    set pins [get_pins -of_objects $macros -filter {direction == input && is_clock == 1}]
+    foreach end [get_fanout -from [get_pins -of_objects $macros -filter {direction == output}] \
+            -endpoints_only -flat -trace_arcs enabled] {
+        lappend pins {*}[get_pins -of_objects [get_cells -of_objects $end] -filter {is_clock == 1}]
+    }
+    set_clock_uncertainty -setup [expr {$uncertainty_ps * 1e-12 / [sta::unit_scale time]}] $pins
+    puts "macro paths: [llength $pins] clock pins carry $uncertainty_ps ps of setup uncertainty"
+}
+
+# SUMMARY
+# One file a mode and corner in the form that the placement reports use, with the
+# worst paths as JSON.
+proc write_timing_summary {prefix mode} {
+    global corners
+    foreach corner $corners {
+        set stream [open ${prefix}_${mode}_$corner.txt w]
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+            set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+            puts $stream "${check}_wns [format %.2f [expr {min($worst, 0.0)}]]"
+            puts $stream "${check}_worst [format %.2f $worst]"
+            set total 0.0
+            set count 0
+            foreach path [find_timing_paths -path_delay $delay -scenes $corner \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+                set total [expr {$total + [get_property $path slack]}]
+                incr count
+            }
+            puts $stream "${check}_tns [format %.1f $total]"
+            puts $stream "${check}_violations $count"
+        }
+        puts $stream "max_slew_violations [sta::max_slew_violation_count]"
+        puts $stream "max_capacitance_violations [sta::max_capacitance_violation_count]"
+        close $stream
+        report_checks -path_delay max -scenes $corner -group_path_count 200 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -format json > ${prefix}_${mode}_${corner}_setup.json
+        report_checks -path_delay min -scenes $corner -group_path_count 200 -endpoint_path_count 1 \
+            -format json > ${prefix}_${mode}_${corner}_hold.json
+    }
+}
