@@ -45,11 +45,15 @@ Closed:
 
 Open (the sign-off items among them stand in `signoff/pending` with their figures):
 - The trial global route of place-3 overflows; the congestion map is to be read before routing.
-- Clock tree, routing, GDS and a whole sign-off run of the current RTL. A first clock tree and route
-  of the earlier RTL (place-2) is being worked on and is not yet recorded.
+- Clock tree, routing, GDS and a whole sign-off run of the current RTL. A first clock tree and
+  detailed route of the earlier RTL is recorded as route-1 (WNS -34.2 ps at SS, hold -32.9 ps at FF
+  in shift, 0 router violations); its finish, GDS and sign-off stages have not been run.
 - The project's own scan shift and clock checks on a routed netlist.
-- One mutant survives the bench (`u_ahb.handshake_settled` stuck at 1); the mutants check passes its
-  bars, and the survivor still wants a sharper test.
+- One mutant of the CI draw survives the bench: `u_ahb.handshake_settled` stuck at 1 changes only
+  the length of an AHB data phase (8 cycles in place of 9), which the interface note does not fix.
+  A draw with another seed left four survivors of the same kind (timing or ERROR-versus-served
+  choices that the note leaves free, and two with no effect seen at the ports). The mutants check
+  passes its bars.
 - RTL freeze is not declared yet.
 
 The design is not signed off.
