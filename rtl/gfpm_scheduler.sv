@@ -49,7 +49,9 @@ module gfpm_scheduler (
 
   logic [16:0]      visit_rest;
   logic [5:0]       working_high_less;  // upper part of the deficit less one, for a borrow below
-  logic [7:0][11:0] low_rest;           // lower part less each head's length, borrow in bit 11
+  logic [11:0]      low_rest;           // lower part less a head's length, borrow in bit 11
+  logic [7:0][17:0] remainder_next;
+  logic [17:0]      remainder_each;
   logic [16:0]      visit_opening;
   logic [7:0]       later;
   logic [7:0]       first_later;
@@ -84,15 +86,14 @@ module gfpm_scheduler (
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      low_rest[c] = {1'b0, working[10:0]} - {1'b0, desc_length[c]};
+      low_rest = {1'b0, working[10:0]} - {1'b0, desc_length[c]};
+      remainder_next[c] = low_rest[11] ? {working[16:11] == 6'd0, working_high_less, low_rest[10:0]}
+                                       : {1'b0, working[16:11], low_rest[10:0]};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 8; c++) begin
-      remainder[c] <= low_rest[c][11] ? {working[16:11] == 6'd0, working_high_less, low_rest[c][10:0]}
-                                      : {1'b0, working[16:11], low_rest[c][10:0]};
-    end
+    remainder <= remainder_next;
   end
 
   always_comb begin
@@ -100,8 +101,9 @@ module gfpm_scheduler (
     visit_rest = 17'd0;
     visit_opening = 17'd0;
     for (int c = 0; c < 8; c++) begin
-      visit_fits = visit_fits | (visit_select[c] & !remainder[c][17]);
-      visit_rest = visit_rest | (visit_select[c] ? remainder[c][16:0] : 17'd0);
+      remainder_each = remainder[c];
+      visit_fits = visit_fits | (visit_select[c] & !remainder_each[17]);
+      visit_rest = visit_rest | (visit_select[c] ? remainder_each[16:0] : 17'd0);
       visit_opening = visit_opening | (visit_select[c] ? opening[c] : 17'd0);
     end
   end
