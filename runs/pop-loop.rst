@@ -61,3 +61,14 @@ extra iterations to remove overflow (iteration 20 of 50 after 20 minutes). The R
 wiring into the middle band (a deeper prefetch queue and its landing register). The congestion
 map of that route is the next thing to read, and the depth and the prefetch layout are the first
 suspects. No routed timing exists yet for this RTL.
+
+Timing in bist
+--------------
+
+The bist figure of place-3 above left out the BIST collar registers: they sit behind clock gates
+whose enable bist holds at 1, and the timer passed no clock edge through those gates. Once the flow's
+library copies dropped the gates' arc condition (as sign-off does), a placement of the same RTL with
+one further scheduler edit read +0.6 ps in func and -157.1 ps in bist (TNS -298.6 ps, 4 endpoints),
+all on ``g_client[4].u_mbist.element`` to ``g_client[4].bist_address``, 11 cells and 951 ps of
+arrival. Placement is timing driven in func only, so this controller was placed without regard to
+that path. It is the next bist fix.

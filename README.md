@@ -22,7 +22,7 @@ that rest on the macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 0.889 ns at SS, setup in func, shift, bist | placed: WNS +3.7 ps in func and bist (placement estimate, ideal clocks); the trial global route of this placement did not converge | place-3, `runs/pop-loop.rst` |
+| Core clock | 0.889 ns at SS, setup in func, shift, bist | placed: WNS +3.7 ps in func (placement estimate, ideal clocks); bist -157.1 ps once the BIST collars are timed; the trial global route did not converge | place-3, `runs/pop-loop.rst` |
 | Hold at SS and FF | no violation | placed, before hold repair: -12.0 ps at FF | place-3 |
 | Macro paths | 50 ps setup slack at SS | 71 ps worst on the first RTL (placement estimate); not measured on place-3 | `make check-macro-paths` on place-2 |
 | SLVT share | at most 28% | 3.45% | `make check-slvt` on place-3 |
@@ -54,6 +54,7 @@ Open (the sign-off items among them stand in `signoff/pending` with their figure
   A draw with another seed left four survivors of the same kind (timing or ERROR-versus-served
   choices that the note leaves free, and two with no effect seen at the ports). The mutants check
   passes its bars.
+- In bist, the BIST address path of one controller (`g_client[4].u_mbist.element` to `bist_address`, 11 cells) misses by 157.1 ps at placement. The flow timed the collars only after its library copies were opened at the clock gates, so earlier bist figures left these registers out.
 - RTL freeze is not declared yet.
 
 The design is not signed off.
