@@ -224,8 +224,10 @@ BIST
 ^^^^
 
 March C- is ten operations a word, one operation a cycle. The 128-word buffer macros set the
-length at 1,280 operations, and a run takes 1,283 cycles from start to done, against the 10,000
-allowed. The descriptor macros finish within the same run.
+length at 1,280 operations, and a run takes 1,284 cycles from start to done, against the 10,000
+allowed. The descriptor macros finish within the same run. Each controller registers its operation
+once more before the collars, so that its address counter stays local while the collar nets reach
+three macros. That stage costs one cycle of the run.
 
 Scan
 ^^^^

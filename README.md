@@ -28,7 +28,7 @@ that rest on the macros' typical-only views are estimates.
 | SLVT share | at most 28% | 3.45% | `make check-slvt` on place-3 |
 | Throughput | every enabled word filled at 100 Gb/s | 100,010 Mb/s accepted, 0 unfilled words, 0 early idle frames | bench `+test=workload` |
 | Start latency | at most 12 cycles | 9 cycles | bench `+test=start_latency` |
-| BIST | March C- on 24 macros within 10,000 cycles | 1,283 cycles; a planted fault is reported on its own macro only | bench `+test=mbist`, `+test=mbist_fault` |
+| BIST | March C- on 24 macros within 10,000 cycles | 1,284 cycles; a planted fault is reported on its own macro only | bench `+test=mbist`, `+test=mbist_fault` |
 | Scan | 16 chains within 5% | 16 chains of 539 flops | chain report of place-3 |
 | Utilization | 53% at RTL freeze | 52.5% of the core at synthesized area, 58% as placed | `doc/spec.rst`, place-3 |
 | IR drop | at most 3% per rail | not measured yet | |
