@@ -18,8 +18,9 @@ The outline is a 1.6:1 rectangle with west and east as the short edges. Its size
      - Pins
      - Layer
    * - West
-     - Clients 0 to 3 on the upper half and 4 to 7 on the lower half, in client order from the
-       north. Each client's valid, start, end, bad, byte count, data and ready pins form one group.
+     - Clients 0 to 3 on the upper half, in client order from the north, and 4 to 7 on the lower
+       half, in client order from the south, so that clients 3 and 7 meet at the middle. Each
+       client's valid, start, end, bad, byte count, data and ready pins form one group.
      - M4
    * - East
      - ``odu_enable`` and ``odu_data``, in the middle band between the macro rows

@@ -95,9 +95,12 @@ foreach inst [macro_instances] {
 }
 
 # PINS
-# Clients 0 to 3 enter on the upper half of the west edge and 4 to 7 on the lower half,
-# in client order from the north. The framer port takes the middle of the east edge,
-# between the macro rows, and the fabric, clock, reset and test pins the north edge.
+# Clients 0 to 3 enter on the upper half of the west edge, in client order from the north,
+# and 4 to 7 on the lower half, in client order from the south. Clients 3 and 7, whose
+# macros lie at the east end, then enter beside the middle band and cross the block there
+# rather than over a macro row, where M6 is the only horizontal layer. The framer port takes
+# the middle of the east edge, between the macro rows, and the fabric, clock, reset and test
+# pins the north edge.
 proc place_edge_pins {pins layer edge from to} {
     global die_ux die_uy
     set count [llength $pins]
@@ -136,7 +139,8 @@ for {set client 0} {$client < 8} {incr client} {
         lappend pins "client_data\[$bit\]"
     }
     lappend pins "client_ready\[$client\]"
-    set top [expr {$core_uy - $client * $west_slot}]
+    set slot [expr {$client < 4 ? $client : 11 - $client}]
+    set top [expr {$core_uy - $slot * $west_slot}]
     place_edge_pins $pins M4 west [expr {$top - $west_slot}] $top
 }
 

@@ -48,7 +48,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set cell_padding 1
-set routing_adjustment 0.25
+# Capacity held back by layer for the global router. Over the macros, which block M1 to
+# M4, M6 is the only horizontal layer, and the read data of the west channels crosses
+# the next macro on it, so M6 keeps nearly all its tracks.
+set routing_adjustment {M2 0.2 M3 0.2 M4 0.15 M5 0.15 M6 0.05 M7 0.1}
 set setup_margin 0
 
 # TIMING

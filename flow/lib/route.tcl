@@ -16,7 +16,9 @@ if {$step eq "global"} {
     read_mode_constraints $mode placement ""
 
     # GLOBAL ROUTE
-    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    foreach {layer adjustment} $routing_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
     pin_access
     global_route -congestion_report_file ${prefix}_congestion.rpt -congestion_iterations 100 -verbose
 
@@ -29,7 +31,7 @@ if {$step eq "global"} {
     report_worst_slack -min
     set time_unit [sta::unit_scale time]
     global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_electrical
     repair_timing -setup -setup_margin [expr {$setup_margin_ps * 1e-12 / $time_unit}] -repair_tns 100
     repair_timing -hold -hold_margin [expr {$hold_margin_ps * 1e-12 / $time_unit}]
     set_placement_padding -global -left $cell_padding -right $cell_padding

@@ -8,7 +8,9 @@ set_wire_parasitics
 # GLOBAL ROUTE
 # A trial route of the placed design, for congestion and for wire parasitics closer to
 # those after routing than the placement estimate.
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $prefix.congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 
