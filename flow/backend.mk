@@ -60,10 +60,17 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(call stage_reports,5_route,extracted)
 
 # FINAL DATABASE
+# One ECO round a mode on the routed database, each timed on the SPEF of the round before
+# and routed again where it changed cells, then fill and the final views.
 final: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
-	$(call timed,eco,5_3_eco,$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl)
-	$(call timed,finish,6_1_finish,INPUT=5_3_eco $(BACKEND_OPENROAD) flow/lib/finish.tcl)
+	$(call timed,eco_func,5_3_func,MODE=func INPUT=5_route OUTPUT=5_3_func \
+		$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl)
+	$(call timed,eco_bist,5_4_bist,MODE=bist INPUT=5_3_func OUTPUT=5_4_bist \
+		$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl)
+	$(call timed,eco_shift,5_5_shift,MODE=shift INPUT=5_4_bist OUTPUT=5_5_shift \
+		$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl)
+	$(call timed,finish,6_1_finish,INPUT=5_5_shift $(BACKEND_OPENROAD) flow/lib/finish.tcl)
 	$(call stage_reports,6_final,extracted)
 
 # GDS

@@ -60,6 +60,26 @@ proc read_mode_constraints {mode kind spef} {
     read_parasitics $kind $spef
 }
 
+# ELECTRICAL REPAIR
+# Nets that case analysis holds constant in every mode, such as the test_mode tree, are
+# passed over by the repair, so the mode's held test ports are released for it and held
+# again after it.
+proc repair_electrical {} {
+    global test_ports
+    set held {}
+    foreach port $test_ports {
+        set value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $port]]]
+        if {$value in {0 1}} {
+            lappend held $port $value
+            unset_case_analysis [get_ports $port]
+        }
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    foreach {port value} $held {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 # MACRO PATH MARGIN
 # For repair only: the macros' own clock pins capture the paths into them, and the
 # registers that the read data reaches capture the paths out of them.

@@ -24,7 +24,7 @@ report_worst_slack -min
 
 # ELECTRICAL REPAIR
 if {$mode eq [lindex $repair_modes 0]} {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_electrical
 }
 
 # TIMING REPAIR

@@ -23,6 +23,7 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_L
 # the extracted wires read hold a few picoseconds worse than the placement estimate.
 set setup_margin_ps 10
 set hold_margin_ps 5
+set eco_hold_margin_ps 10           ;# the ECO's new cells are timed on estimated wires
 
 # The specification keeps 50 ps of setup slack on functional paths into and out of the
 # macros. Repair sessions give the clock pins that capture those paths the SDC's 25 ps

@@ -23,23 +23,29 @@ report_worst_slack -max
 report_worst_slack -min
 
 # CELLS BEFORE THE ECO
-# Placed cells are locked so that legalization moves only new and resized cells.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
 }
 
 # REPAIR
 set time_unit [sta::unit_scale time]
 global_route -start_incremental
+repair_electrical
 if {$mode in $setup_modes} {
-    repair_timing -setup -setup_margin [expr {$setup_margin_ps * 1e-12 / $time_unit}] -repair_tns 100 \
-        -skip_gate_cloning
+    repair_timing -setup -setup_margin [expr {$setup_margin_ps * 1e-12 / $time_unit}] -repair_tns 100
 }
-repair_timing -hold -hold_margin [expr {$hold_margin_ps * 1e-12 / $time_unit}]
+repair_timing -hold -hold_margin [expr {$eco_hold_margin_ps * 1e-12 / $time_unit}]
+
+# LEGALIZATION
+# Cells that kept their master are locked, so that only new and resized cells move.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 foreach inst [$block getInsts] {
