@@ -28,7 +28,7 @@ timed = @mkdir -p $(LOGS) $(REPORTS); start=$$(date +%s); \
 	$(3) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
-.PHONY: all synth floorplan place report image route-estimate early ci-flow ci-signoff test clean-flow FORCE
+.PHONY: all synth floorplan place report image route-estimate early ci-flow ci-signoff test signoff clean-flow FORCE
 all: place report
 
 -include tb/bench.mk
@@ -36,6 +36,7 @@ all: place report
 -include tests/cases/floorplan.mk
 -include scripts/checks.mk
 -include flow/backend.mk
+-include flow/views.mk
 
 # RUN-TIME LIBRARY COPIES
 $(LIB_COPIES):
@@ -141,6 +142,16 @@ test:
 		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# SIGN-OFF
+# The block from synthesis to GDS and its hand-off views, then the sign-off command and the
+# project's own checks. Every part runs, and the target fails if any did.
+signoff: gds views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad || status=1; \
+	exit $$status
 
 # Removes this flow's stages only; later stages in the same folder are left alone
 clean-flow:

@@ -37,7 +37,8 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are block pins on M9 straps. M8 and M9 carry power only, and signals stay on M1
-to M7, so a parent grid can cross the block on M8 and M9 and connect to the M9 straps. The static
+to M7. The abstract obstructs every layer over the block, M8 and M9 included, so the parent grid
+meets the block at its M9 supply pins rather than crossing it on straps of its own. The static
 drop inside the block counts against the 3% limit of the specification together with the drop of
 the parent grid, so the parent's share is what remains after the block's own figure.
 

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/gfpm/1_synth.v"
-odb = "build/gfpm/3_place.odb"
+odb = "build/gfpm/6_final.odb"
 gds = "build/gfpm/6_final.gds"
 
 # MODES

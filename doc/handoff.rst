@@ -1,0 +1,148 @@
+Hand-off views
+==============
+
+Chip integration receives ``gfpm`` as a hard block: its layout, an abstract to place and route
+around, a netlist with parasitics, timing models for the parent's own analysis, the constraints of
+each mode, and two text files for test. ``make views`` writes them all from the final database
+into ``build/gfpm/views/``. The ports and registers are specified in ``doc/interface.rst`` and the
+placement, supply and timing rules of the block in ``doc/integration.rst``.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``gfpm.gds``
+     - Layout of the block. The SRAM macros are empty cells, since the kit has no layout for them.
+     - ``make gds`` (``scripts/gds_stream.py``), copied
+   * - ``gfpm.lef``
+     - Abstract: outline, signal pins, ``VDD`` and ``VSS`` on the M9 straps, and every layer that
+       the block uses obstructed over the whole block
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``gfpm.v``
+     - Netlist without fill, tap and other physical-only cells
+     - ``write_verilog``
+   * - ``gfpm.spef``
+     - Parasitics extracted from the routed wires
+     - ``flow/lib/finish.tcl``, copied
+   * - ``gfpm_SS.lib``, ``gfpm_FF.lib``, ``gfpm_TT.lib``
+     - Timing models of the ``func`` mode, one for each corner
+     - ``write_timing_model``
+   * - ``gfpm_func.sdc``, ``gfpm_shift.sdc``, ``gfpm_bist.sdc``
+     - Constraints of each mode as the timer resolved them on the final database
+     - ``write_sdc``
+   * - ``gfpm_test_pins.txt``
+     - Test ports with their pin places, test modes, scan chains with length, ends and polarity, BIST
+       registers and fail bits
+     - ``scripts/test_description.py``
+   * - ``gfpm_memory_map.txt``
+     - Every macro with its BIST controller, BIST_FAIL bit and placement
+     - ``scripts/test_description.py``
+
+How they are built
+------------------
+
+``make views`` first builds the GDS, and with it the final database, if either is out of date.
+The views are then written in seven OpenROAD sessions, four at a time with one thread each: one
+for each Liberty corner, one for each mode's SDC, and one for the abstract and the netlist. Every
+timing session reads the database, the kit's Liberty for its own corner only, ``6_final.spef``,
+and the constraints through the procedures of ``scripts/backend_timing.tcl``, with the clocks
+propagated, as the flow's reports do. Last, ``scripts/test_description.py`` reads the database and
+the scan chain report and writes the two test files. The target fails if a view is missing or
+empty.
+
+The step is redone only when one of its inputs changes: the database, the SPEF, the GDS, the chain
+report, the constraints, the scripts or the library settings of ``flow/gfpm/setup.tcl``.
+
+The abstract obstructs M8 and M9 over the whole block too, although only the power straps use
+them there. A parent grid therefore meets ``VDD`` and ``VSS`` at the M9 pins and does not cross
+the block on its own straps.
+
+Liberty views
+-------------
+
+* Each corner is written in a session of its own with only that corner's Liberty loaded. With
+  several corners in one session the fast view would take the slow corner's clock-to-output, which
+  hides hold misses at the parent.
+* The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
+  and FF at 0.77 V and 0 C. Setup is signed off at SS and hold at SS and FF, so the TT view
+  serves estimates only.
+* The SRAM macros have a typical view only, which the flow reads at every corner. Arcs through a
+  macro are therefore estimates at every corner.
+* The models are written from the ``func`` constraints with ``set_driving_cell`` taken out,
+  because ``write_timing_model`` would add the clock port's driver to every arc. The parent's own
+  drivers are timed by the parent.
+* ``write_timing_model`` applies neither the timing derates nor the clock uncertainty of the
+  constraints. The parent must apply its OCV derate and uncertainty to the block's arcs as to its
+  own cells.
+* The models describe the ``func`` mode. In ``shift`` and ``bist`` the parent times the block
+  with ``gfpm.v``, ``gfpm.spef`` and the block's SDC of that mode, or flat.
+* The ``core_clk`` and ``hclk`` pins carry the block's clock insertion delay as
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the parent's clock tree must
+  balance against.
+
+Parasitics
+----------
+
+The kit's extraction rules hold one process model, so the extraction has a single corner and
+``gfpm.spef`` serves SS, TT and FF alike. No separate minimum and maximum RC views are written.
+The flow reads the same file at every corner (``read_spef -corner``).
+
+Constraints
+-----------
+
+``gfpm_func.sdc``, ``gfpm_shift.sdc`` and ``gfpm_bist.sdc`` are written by ``write_sdc`` from a
+session of each mode at SS on the final database. The sources are ``constraints/func.sdc``,
+``constraints/shift.sdc`` and ``constraints/bist.sdc``, which measure the mean clock arrival at
+the block's registers with a procedure of the sign-off command. The written files have those
+results in place: each port budget names the register clock pin nearest the mean arrival as its
+``-reference_pin``. They therefore apply to the block's own netlist only, and are meant for
+timing the block alone or flat. They keep ``set_driving_cell`` and ``set_load``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - Case analysis
+     - Clocks
+   * - ``gfpm_func.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0, collars functional
+     - 0.889 and 2.0 ns, asynchronous
+   * - ``gfpm_shift.sdc``
+     - ``test_mode`` 1, ``scan_en`` free
+     - both 5.0 ns, in phase
+   * - ``gfpm_bist.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0, collars on their controllers
+     - 0.889 and 2.0 ns, asynchronous
+
+Test files
+----------
+
+The pin description lists every test port with its edge, layer and place, and every scan chain
+with its length, scan-in and scan-out pins and polarity. The chains are traced in the database from
+each ``scan_in`` through scan flops, lockup latches, buffers and inverters to its ``scan_out``, and
+the script stops if the order differs from the chain report of the scan stitch. The BIST register
+offsets are read from ``rtl/gfpm_regs.sv``.
+
+The memory test map lists every macro found in the database (cells whose master is a block) with
+its controller ``g_client[c].u_mbist``, its BIST_FAIL bit and the lower left corner and orientation
+of its placement. The script stops if a macro follows no rule of the BIST_FAIL map, has no
+controller, is not placed, or if the fail bits are not each used once. ``make check-views-bad``
+runs it on a chain report with two flops swapped, which it must refuse.
+
+Views from an earlier stage
+---------------------------
+
+To try the views before the block is routed, ``VIEWS_SOURCE`` names another database of the build
+folder, which is then read as it stands and not rebuilt. Without extracted parasitics the target
+stops with the missing SPEF named. ``VIEWS_PARASITICS=placement`` times such a trial on placement
+estimates and writes the SPEF from them. Every Liberty, SDC and SPEF view of such a trial then
+begins with the line "Timed on placement estimates, not for sign-off", and no GDS is copied.
+Before the clock tree is built the clocks are still propagated, so the clock arcs of such a trial
+time the unbuffered clock nets and mean nothing. For example::
+
+   make views BUILD_DIR=build/trial VIEWS_SOURCE=3_place VIEWS_PARASITICS=placement

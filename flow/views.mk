@@ -1,0 +1,81 @@
+VIEWS_SOURCE ?= 6_final
+VIEWS_PARASITICS ?= extracted
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_SDC_DIR := $(BUILD_DIR)/views_constraints
+VIEWS_CORNERS := SS FF TT
+VIEWS_MODES := func shift bist
+VIEWS_PARALLEL := 4
+VIEWS_OPENROAD := nice openroad -no_splash -no_init -threads 1 -exit
+CHAIN_REPORT := $(REPORTS)/3_scan_chains.json
+
+# Only the final database is built for the views. Any other stage is read as it stands,
+# to try the views before routing, and has no GDS.
+ifeq ($(VIEWS_SOURCE),6_final)
+VIEWS_GDS := $(BUILD_DIR)/6_final.gds
+endif
+VIEWS_SPEF := $(if $(filter extracted,$(VIEWS_PARASITICS)),$(BUILD_DIR)/$(VIEWS_SOURCE).spef)
+
+VIEWS_FILES := $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(addprefix $(DESIGN)_,$(addsuffix .lib,$(VIEWS_CORNERS))) \
+	$(addprefix $(DESIGN)_,$(addsuffix .sdc,$(VIEWS_MODES))) $(DESIGN)_test_pins.txt $(DESIGN)_memory_map.txt \
+	$(if $(VIEWS_GDS),$(DESIGN).gds)
+
+# One session a Liberty corner, one a mode's SDC and one for the abstract and netlist,
+# each with one thread: VIEW CORNER MODE
+VIEWS_SESSIONS := $(foreach corner,$(VIEWS_CORNERS),'timing $(corner) func') \
+	$(foreach mode,$(VIEWS_MODES),'sdc SS $(mode)') 'physical SS func'
+VIEWS_RUN := printf '%s\n' $(VIEWS_SESSIONS) | xargs -P $(VIEWS_PARALLEL) -L 1 sh -c \
+	'log=$(LOGS)/7_1_views_$$0_$$1_$$2.log; VIEW=$$0 CORNER=$$1 MODE=$$2 BACKEND_THREADS=1 \
+	VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_DIR=$(VIEWS_DIR) \
+	VIEWS_SDC_DIR=$(VIEWS_SDC_DIR) $(VIEWS_OPENROAD) flow/lib/views.tcl > $$log 2>&1 \
+	|| { tail -n 20 $$log; exit 255; }'
+
+.PHONY: views check-views-bad
+
+views: $(VIEWS_DIR)/.written
+
+$(STAMPS)/views.sha: $(VIEWS_GDS) FORCE
+	@if [ -n "$(VIEWS_SPEF)" ] && [ ! -f "$(VIEWS_SPEF)" ]; then \
+		echo "views: $(VIEWS_SPEF) is missing and the timing views need the extracted parasitics"; \
+		echo "views: VIEWS_PARASITICS=placement times them on placement estimates instead, not for sign-off"; \
+		exit 1; fi
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD_DIR)/$(VIEWS_SOURCE).odb $(VIEWS_SPEF) $(VIEWS_GDS) $(CHAIN_REPORT) \
+		$(SDC_INPUTS) flow/lib/views.tcl flow/lib/common.tcl flow/lib/kit.tcl scripts/backend_timing.tcl \
+		scripts/test_description.py rtl/gfpm_regs.sv --sections $(SETUP):DESIGN,LIBRARIES \
+		--setting "source=$(VIEWS_SOURCE)" --setting "parasitics=$(VIEWS_PARASITICS)"
+
+# HAND-OFF VIEWS
+# The Liberty views are written from a copy of the constraints without set_driving_cell,
+# because write_timing_model adds the clock port's driver to every arc.
+$(VIEWS_DIR)/.written: $(STAMPS)/views.sha $(LIB_COPIES)
+	@rm -rf $(VIEWS_DIR) $(VIEWS_SDC_DIR)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_SDC_DIR) $(LOGS)
+	@cp $(SDC_INPUTS) $(VIEWS_SDC_DIR)/
+	@grep -q '^set_driving_cell' $(VIEWS_SDC_DIR)/* || { echo "views: no set_driving_cell line to take out"; exit 1; }
+	@sed -i '/^set_driving_cell/d' $(VIEWS_SDC_DIR)/*
+	@! grep -n 'set_driving_cell' $(VIEWS_SDC_DIR)/* || { echo "views: set_driving_cell is left in the model constraints"; exit 1; }
+	$(call timed,views,7_1_views,$(VIEWS_RUN))
+	@$(if $(VIEWS_SPEF),cp $(VIEWS_SPEF) $(VIEWS_DIR)/$(DESIGN).spef)
+	@$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds,echo "views: no GDS from $(VIEWS_SOURCE)")
+	$(call timed,test_description,7_2_test_description,$(OPENROAD_PYTHON) scripts/test_description.py \
+		$(BUILD_DIR)/$(VIEWS_SOURCE).odb --chains $(CHAIN_REPORT) --registers rtl/gfpm_regs.sv --out $(VIEWS_DIR))
+	@missing=""; for file in $(VIEWS_FILES); do test -s $(VIEWS_DIR)/$$file || missing="$$missing $$file"; done; \
+		if [ -n "$$missing" ]; then echo "views: missing$$missing"; exit 1; fi
+	@ls -l $(VIEWS_DIR)
+	@if [ "$(VIEWS_PARASITICS)" = placement ]; then \
+		echo "views: timed on placement estimates of $(VIEWS_SOURCE), not for sign-off"; fi
+	@touch $@
+
+# BAD INPUT
+# Two flops of one chain trade places in a copy of the chain report, which the trace
+# through the database must refuse.
+VIEWS_CASES := $(BUILD_DIR)/cases
+check-views-bad:
+	@mkdir -p $(VIEWS_CASES)
+	@$(PYTHON) tests/cases/chains_bad.py $(CHAIN_REPORT) $(VIEWS_CASES)/chains_bad.json
+	@if $(OPENROAD_PYTHON) scripts/test_description.py $(BUILD_DIR)/$(VIEWS_SOURCE).odb \
+		--chains $(VIEWS_CASES)/chains_bad.json --registers rtl/gfpm_regs.sv --out $(VIEWS_CASES)/views \
+		> $(VIEWS_CASES)/chains_bad.log 2>&1; then \
+		tail -n 5 $(VIEWS_CASES)/chains_bad.log; echo "chains_bad FAIL: the bad chain report was taken"; exit 1; fi
+	@grep -Eq '^test description: chain 3 differs from the chain report at flop 100' $(VIEWS_CASES)/chains_bad.log \
+		|| { tail -n 5 $(VIEWS_CASES)/chains_bad.log; echo "chains_bad FAIL: not refused at the swapped flop"; exit 1; }
+	@echo "chains_bad PASS: $$(grep -m1 '^test description' $(VIEWS_CASES)/chains_bad.log)"
