@@ -125,3 +125,66 @@ proc write_timing_summary {prefix mode} {
             -format json > ${prefix}_${mode}_${corner}_hold.json
     }
 }
+
+# WIDE CLOCK LEAVES
+# Each register clock net whose sinks span more than the limit is split along its longer
+# side into groups no wider than the limit, with a buffer at the middle of each group.
+proc split_wide_clock_leaves {span_limit buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sinks [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL"} {
+            dict lappend sinks [$net getName] $pin
+        }
+    }
+    set count 0
+    dict for {name pins} $sinks {
+        set places {}
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend places [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin]
+        }
+        set xs [lmap place $places {lindex $place 0}]
+        set ys [lmap place $places {lindex $place 1}]
+        set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {max($span_x, $span_y) <= $span_limit} {
+            continue
+        }
+
+        # Groups along the longer side, each no wider than the limit
+        set axis [expr {$span_x >= $span_y ? 0 : 1}]
+        set groups {}
+        set group {}
+        set start {}
+        foreach place [lsort -real -index $axis $places] {
+            set position [lindex $place $axis]
+            if {$start ne {} && $position - $start > $span_limit} {
+                lappend groups $group
+                set group {}
+                set start {}
+            }
+            if {$start eq {}} {
+                set start $position
+            }
+            lappend group $place
+        }
+        lappend groups $group
+
+        set index 0
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 0}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}]
+            set loads [lmap place $group {lindex $place 2}]
+            set buffer_name "clkleaf_[string map {\\ {} [ _ ] _ . _ / _} $name]_$index"
+            insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell $buffer_cell \
+                -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+            incr index
+            incr count
+        }
+        puts "clock leaf: $name spans [format %.1f [expr {max($span_x, $span_y)}]] um, split in [llength $groups]"
+    }
+    puts "clock leaf: $count buffers"
+}

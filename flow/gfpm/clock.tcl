@@ -31,3 +31,11 @@ set eco_hold_margin_ps 10           ;# the ECO's new cells are timed on estimate
 set macro_path_uncertainty_ps 75
 set repair_modes {func bist shift}
 set setup_modes {func bist}         ;# shift runs at 5 ns, so it gets hold repair only
+
+# WIDE CLOCK LEAVES
+# On the small trees behind clock gates the tree builder can hang registers 100 um apart
+# on one leaf buffer (the descriptor head registers of clients 3 and 7 at 4_cts), and their
+# clock slew at typical then passes the 60 ps limit. The ECO splits such leaf nets by
+# location, with a buffer beside each group of registers.
+set clock_leaf_span_um 40
+set clock_leaf_buffer BUFx8_ASAP7_75t_L

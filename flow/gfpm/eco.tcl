@@ -31,6 +31,9 @@ foreach inst [$block getInsts] {
 # REPAIR
 set time_unit [sta::unit_scale time]
 global_route -start_incremental
+if {$mode eq "func"} {
+    split_wide_clock_leaves $clock_leaf_span_um $clock_leaf_buffer
+}
 repair_electrical
 if {$mode in $setup_modes} {
     repair_timing -setup -setup_margin [expr {$setup_margin_ps * 1e-12 / $time_unit}] -repair_tns 100
