@@ -458,7 +458,8 @@ are empty. The write then ends with OKAY once BUSY is set. Otherwise it ends wit
 While BUSY is set ``client_ready`` is low. At the end DONE is set, BUSY cleared, each macro's fail
 flag is in BIST_FAIL, and BIST_CYCLES holds the run's length, which is under 10,000 cycles. Every
 buffer and descriptor queue is empty and every deficit is zero after a run, and the macros hold
-zeros. DONE stays set until the next start or a core reset.
+zeros. DONE stays set until the next start or a core reset. The slice carries traffic again from
+the edge after DONE is set, with the enables that CLIENT_ENABLE holds, and needs no reset first.
 
 Memory test map
 ^^^^^^^^^^^^^^^

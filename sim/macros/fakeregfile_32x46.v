@@ -26,7 +26,9 @@ module fakeregfile_32x46 (
   reg [8*512-1:0] own_path;
 
   // Backslashes and spaces are dropped and slashes read as dots before the paths are compared, so that an
-  // instance of a flat netlist named by one escaped identifier matches the hierarchical name too.
+  // instance of a flat netlist named by one escaped identifier matches the hierarchical name too. The
+  // sign-off gate simulation flattens the netlist again and puts u_ before such a name, so the path may
+  // also start after that prefix.
   function [8*512-1:0] plain_path;
     input [8*512-1:0] text;
     integer i;
@@ -59,7 +61,8 @@ module fakeregfile_32x46 (
         if (!ended) begin
           if (tail[8*i +: 8] == 8'h00) begin
             ended = 1'b1;
-            path_ends_with = matching && i > 0 && (path[8*i +: 8] == "." || path[8*i +: 8] == 8'h00);
+            path_ends_with = matching && i > 0 && (path[8*i +: 8] == "." || path[8*i +: 8] == 8'h00
+                || (i < 509 && path[8*i +: 16] == "u_" && (path[8*i+16 +: 8] == "." || path[8*i+16 +: 8] == 8'h00)));
           end else if (tail[8*i +: 8] != path[8*i +: 8]) begin
             matching = 1'b0;
           end

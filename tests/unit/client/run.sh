@@ -53,6 +53,8 @@ expect model_path_flat "^UNIT PASS" "$out/model_path/Vmodel_path_tb" "+mbist_fau
 expect model_path_escaped "^UNIT PASS" "$out/model_path/Vmodel_path_tb" "+mbist_fault=\\g_client[5].u_buffer.u_sram_hi.u_macro" +expect=2
 expect model_path_partial "^UNIT PASS" "$out/model_path/Vmodel_path_tb" "+mbist_fault=ram_lo.u_macro" +expect=0
 expect model_path_desc "^UNIT PASS" "$out/model_path/Vmodel_path_tb" "+mbist_fault=model_path_tb.u_macro" +expect=4
+expect model_path_prefixed "^UNIT PASS" "$out/model_path/Vmodel_path_tb" "+mbist_fault=g_client[6].u_buffer.u_sram_lo.u_macro" +expect=8
+expect model_path_prefix_only "^UNIT PASS" "$out/model_path/Vmodel_path_tb" "+mbist_fault=g_client[6].u_buffer.u_sram_hi.u_macro" +expect=0
 
 if [[ $failures -ne 0 ]]; then
   echo "client unit tests: $failures failed"
