@@ -29,7 +29,7 @@ $(STAMPS)/route.sha: $(BUILD_DIR)/4_cts.odb FORCE
 		--sections $(SETUP):DESIGN,LIBRARIES,PLACEMENT
 
 $(STAMPS)/final.sha: $(BUILD_DIR)/5_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) $(DESIGN_DIR)/eco.tcl flow/lib/finish.tcl $(BACKEND_TCL) \
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/eco_route.tcl flow/lib/finish.tcl $(BACKEND_TCL) \
 		--sections $(SETUP):DESIGN,LIBRARIES,PLACEMENT
 
 $(STAMPS)/gds.sha: $(BUILD_DIR)/6_final.odb FORCE
@@ -60,17 +60,30 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(call stage_reports,5_route,extracted)
 
 # FINAL DATABASE
-# One ECO round a mode on the routed database, each timed on the SPEF of the round before
-# and routed again where it changed cells, then fill and the final views.
+# ECO passes on the routed database. Each pass is one repair round a mode, timed on the SPEF
+# of the pass before, then one detailed route of what the rounds changed. The first pass also
+# splits wide clock leaf nets, whose new buffers its own rounds see without parasitics, so a
+# second pass repairs on the extraction of the first. A route that stops on a pin without
+# access (exit status 3) is started again with that pin's net routed anew, at most three times.
+# $(1): input database, $(2): its SPEF, $(3), $(4), $(5), $(6): outputs of the rounds and route
+define eco_pass
+$(call timed,eco_func,$(3),ECO_STEP=repair MODE=func INPUT=$(1) OUTPUT=$(3) SPEF=$(2) \
+	$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl)
+$(call timed,eco_bist,$(4),ECO_STEP=repair MODE=bist INPUT=$(3) OUTPUT=$(4) SPEF=$(2) \
+	$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl)
+$(call timed,eco_shift,$(5),ECO_STEP=repair MODE=shift INPUT=$(4) OUTPUT=$(5) SPEF=$(2) \
+	$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl)
+@rm -f $(BUILD_DIR)/$(6)_reroute.txt
+$(call timed,eco_route,$(6),sh -c 'for attempt in 1 2 3 4; do \
+	ECO_STEP=detail INPUT=$(5) OUTPUT=$(6) $(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl; \
+	status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1')
+endef
+
 final: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
-	$(call timed,eco_func,5_3_func,MODE=func INPUT=5_route OUTPUT=5_3_func \
-		$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl)
-	$(call timed,eco_bist,5_4_bist,MODE=bist INPUT=5_3_func OUTPUT=5_4_bist \
-		$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl)
-	$(call timed,eco_shift,5_5_shift,MODE=shift INPUT=5_4_bist OUTPUT=5_5_shift \
-		$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco.tcl)
-	$(call timed,finish,6_1_finish,INPUT=5_5_shift $(BACKEND_OPENROAD) flow/lib/finish.tcl)
+	$(call eco_pass,5_route,5_route.spef,5_3_func,5_4_bist,5_5_shift,5_6_eco)
+	$(call eco_pass,5_6_eco,5_6_eco.spef,5_7_func,5_8_bist,5_9_shift,5_10_eco)
+	$(call timed,finish,6_1_finish,INPUT=5_10_eco $(BACKEND_OPENROAD) flow/lib/finish.tcl)
 	$(call stage_reports,6_final,extracted)
 
 # GDS

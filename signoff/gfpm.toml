@@ -1,6 +1,9 @@
 include = "signoff/gfpm.limits.toml"
 design = "design.json"
 
+# The flat block has about 50,000 cells and 24 macros, so every tool gets four times its default time.
+patience = 4
+
 [files]
 synth = "build/gfpm/1_synth.v"
 odb = "build/gfpm/6_final.odb"

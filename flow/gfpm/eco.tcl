@@ -2,20 +2,27 @@ source flow/lib/common.tcl
 source $::env(DESIGN_DIR)/clock.tcl
 source scripts/backend_timing.tcl
 set_thread_count $::env(BACKEND_THREADS)
-set mode $::env(MODE)
 set input $::env(INPUT)
 set output $::env(OUTPUT)
 set prefix $build_dir/reports/$output
-set block [ord::get_db_block]
+
+if {$::env(ECO_STEP) eq "detail"} {
+    source $::env(DESIGN_DIR)/eco_route.tcl
+    exit
+}
+set mode $::env(MODE)
+set spef $::env(SPEF)
 
 # ROUTED DATABASE
-# Timing comes from the SPEF that was extracted when the input was written.
+# Every round is timed on the SPEF of the routed database, so the nets that an earlier round
+# changed carry their old parasitics or none. The final reports time the result on a new
+# extraction.
 read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 read_corner_libraries
 apply_dont_use
 set_wire_parasitics
-read_mode_constraints $mode extracted $build_dir/$input.spef
+read_mode_constraints $mode extracted $build_dir/$spef
 if {$mode in $setup_modes} {
     tighten_macro_paths $macro_path_uncertainty_ps
 }
@@ -35,8 +42,11 @@ if {$mode eq "func"} {
     split_wide_clock_leaves $clock_leaf_span_um $clock_leaf_buffer
 }
 repair_electrical
+# Pin swaps and buffer removal change connections without a new, resized or moved cell,
+# which the wire step below would miss, so the ECO leaves them out.
 if {$mode in $setup_modes} {
-    repair_timing -setup -setup_margin [expr {$setup_margin_ps * 1e-12 / $time_unit}] -repair_tns 100
+    repair_timing -setup -setup_margin [expr {$setup_margin_ps * 1e-12 / $time_unit}] -repair_tns 100 \
+        -skip_pin_swap -skip_buffer_removal
 }
 repair_timing -hold -hold_margin [expr {$eco_hold_margin_ps * 1e-12 / $time_unit}]
 
@@ -84,11 +94,4 @@ dict for {name net} $changed {
 puts "eco: [dict size $changed] nets routed again"
 global_route -end_incremental
 
-# DETAILED ROUTE
-detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
 write_db $build_dir/$output.odb
-
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$output.spef
