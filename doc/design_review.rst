@@ -112,9 +112,10 @@ Second round
      - medium
      - ``shift.sdc`` sets ``test_mode`` 1 and leaves ``scan_en`` free, so shift and capture are
        timed at 5 ns with ``hclk`` and ``core_clk`` related, hold included.
-     - Timing of ``shift`` at SS and FF in the flow's reports and in sign-off. A first trial route of
-       the earlier RTL read 51 hold misses at FF in ``shift`` (worst -32.9 ps), so this case is
-       still open until hold repair covers the shift mode.
+     - Timing of ``shift`` at SS and FF in the flow's reports and in sign-off. The ECO stage repairs
+       hold in ``shift`` on the routed database, and route-2 meets hold in ``shift`` at SS, TT and FF
+       in the sign-off run, where the routed database before the ECO read -19.9 ps at FF on
+       ``bridge_wdata`` to ``reg_wdata``.
    * - S5
      - A core reset of one core cycle with an AHB read in flight. The core-up flag is low for less
        than an ``hclk`` period, the slave never sees it, and each side waits for the other.

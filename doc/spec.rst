@@ -181,14 +181,24 @@ Sizes and margins
 Outline
 ^^^^^^^
 
-The first synthesis of the RTL at ``PREFETCH_DEPTH`` 12 gives 43,335 standard cells of 5,856 um2,
+The synthesis of the frozen RTL at ``PREFETCH_DEPTH`` 12 gives 43,464 standard cells of 5,896 um2,
 and the 24 macros take 5,312 um2 of layout (16 of 8.36 by 33.6 um and 8 of 6.08 by 16.8 um). At 53%
-utilization the core needs 21,071 um2. ``scripts/outline.py`` keeps the core edges on 2.16 um
+utilization the core needs 21,146 um2. ``scripts/outline.py`` keeps the core edges on 2.16 um
 steps, a common multiple of the row height, the site and the M4 and M5 pitches, so that macros flush
 with the north edge keep their pins on track, and adds a 2.16 um margin for the pins:
 
-* core 185.76 by 114.48 um (21,266 um2, 52.5% at the synthesized area),
+* core 185.76 by 114.48 um (21,266 um2, 52.7% at the synthesized area),
 * die 190.08 by 118.8 um, 1.600:1.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen from the commit that records this outline. The floorplan stage and the CI
+floorplan check hold the block to die 190.08 by 118.8 um and core 185.76 by 114.48 um, and an RTL
+change from here on needs a reason from a report, a review or a failing test, named in its commit.
+
+The block is one flat level with no hardened partition below it, so sign-off's timing of the
+block is already the flat timing of the whole slice, and no separate flat analysis is run.
 
 Macro rows
 ^^^^^^^^^^
@@ -232,8 +242,8 @@ three macros. That stage costs one cycle of the run.
 Scan
 ^^^^
 
-Synthesis maps 8,634 flops, of which 10 are synchronizer stages that stay off the chains. The other
-8,624 form 16 chains of 539 flops each, within the 5% that the specification allows.
+Synthesis maps 8,746 flops, of which 10 are synchronizer stages that stay off the chains. The other
+8,736 form 16 chains of 546 flops each, within the 5% that the specification allows.
 
 Size
 ^^^^
@@ -244,15 +254,17 @@ Size
    * - Stage
      - Standard cells
    * - Synthesis
-     - 43,335
+     - 43,464
    * - Placement, with port and repair buffers and ties
-     - 44,929
+     - 45,058
+   * - Routed, with clock tree, hold and ECO buffers (route-2)
+     - 50,080
    * - Plan as placed, with clock tree and hold buffers
      - about 50,000
 
-The plan's estimate of 8,000 um2 of cells was high: synthesis gives 5,856 um2, so the outline is
-smaller than the plan's 200 by 125 um. The cell count is measured again after the clock tree and
-hold repair, and the planned size is corrected here if it is still off 50,000.
+The plan's estimate of 8,000 um2 of cells was high: synthesis gives 5,896 um2, so the outline is
+smaller than the plan's 200 by 125 um. After the clock tree, hold repair and the ECO passes the
+routed block holds 50,080 standard cells, so the planned size of 50,000 stands.
 
 Unit interfaces
 ---------------

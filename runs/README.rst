@@ -3,9 +3,10 @@ Runs
 
 The slice is built flat by the flow in ``flow/`` (``make synth floorplan place report``), from the
 full RTL with all 24 macros. Each run below is one pass of that flow on the netlist of its day. Timing
-is at SS with the ``func`` and ``bist`` constraints, 5% OCV (10% on the macros) and ideal clocks,
-with wire parasitics estimated from placement. Hold is shown at SS and FF and is not repaired before
-the clock tree. Nothing has been routed yet, so there is no DRC count.
+at placement is at SS with the ``func`` and ``bist`` constraints, 5% OCV (10% on the macros) and
+ideal clocks, with wire parasitics estimated from placement. Hold is shown at SS and FF and is not
+repaired before the clock tree. Routed runs are timed on extracted parasitics with propagated
+clocks.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +56,24 @@ the clock tree. Nothing has been routed yet, so there is no DRC count.
      - not routed
      - 12,393 (58%)
      - 44,929
+   * - `place-4 <route-2.rst>`_
+     - placement, trial global route
+     - +5.5 / +5.5
+     - 0 / 0
+     - +16.8 / -12.6
+     - placement 0.099, global route 0
+     - not routed
+     - 12,449 (59%)
+     - 45,058
+   * - `route-2 <route-2.rst>`_
+     - GDS and sign-off (of place-4)
+     - +13.7 / +13.7 (extracted, propagated clocks)
+     - 0 / 0
+     - met at SS and FF in every mode, worst +9.3
+     - global route 0
+     - 0 router, sign-off drc and lvs pass
+     - 12,937 (61%)
+     - 50,080
 
 Area is that of the cells and macros as placed, with the utilization of the core in parentheses.
 Cells excludes taps, end caps and macros. The placement overflow is the global placer's final density
@@ -66,8 +85,12 @@ overflow. The trial global route of place-2 and the flow's own checks are descri
   outline, and place-3.
 * `first-route.rst <first-route.rst>`_: a first clock tree and detailed route of place-2, made to
   learn the back end while the RTL changed.
+* ``signoff.csv``: the main figures of route-2's sign-off run, written by
+  ``signoff run signoff/gfpm.toml --record``.
+* `route-2.rst <route-2.rst>`_: the congestion of place-3 and its fix, and the frozen RTL from
+  placement through the clock tree, routing and two ECO passes to GDS, with the sign-off run.
 * `flow-checks.rst <flow-checks.rst>`_: the checks that CI runs on the placed design, each seen to
   fail on a damaged input, and the clock gates that the flow's timer cannot pass in ``bist``.
 
-The placed layout of place-2 is in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
+The routed layout of route-2 is in ``6_final.png`` and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
 SLVT red), macros grey, M9 supply straps yellow.
