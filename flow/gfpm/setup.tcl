@@ -31,11 +31,20 @@ set tap_distance 25
 # POWER GRID
 set grid_pin_layer M9
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
-set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 0.4 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 0.4 pitch 21.6 offset 4.0}
+set core_straps {
+    M5 {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
+    M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+    M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
+    M8 {width 2.0 spacing 1.0 pitch 10.8 offset 2.0}
+    M9 {width 2.0 spacing 1.0 pitch 10.8 offset 2.0}
+}
+# Over each macro body, clear of its pin edge on either side
+set macro_strap_set {
+    M5 {width 0.312 spacing 0.388 pitch 2.0 offset 0.8}
+    M6 {width 0.576 spacing 0.096 pitch 5.4 offset 0.5}
+    M7 {width 0.544 spacing 0.5 pitch 3.0 offset 1.0}
+}
+set macro_straps [dict create fakeregfile_128x64 $macro_strap_set fakeregfile_32x46 $macro_strap_set]
 
 # SCAN
 set test_ports {test_mode scan_en}
