@@ -188,3 +188,105 @@ proc split_wide_clock_leaves {span_limit buffer_cell} {
     }
     puts "clock leaf: $count buffers"
 }
+
+# CLOCK GATES BY REGION
+# A clock gate whose registers lie far apart gets a copy beside each further group, on the
+# same clock, enable and test enable, before the tree is built. The tree builder then
+# balances each group's own subtree with the rest of the tree, where a leaf buffer added
+# after the tree would clock its registers one level late.
+proc clone_clock_gates_by_region {span_limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set gated [[$gate findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+            continue
+        }
+        set places {}
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK" && ![$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend places [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+            }
+        }
+        if {[llength $places] < 2} {
+            continue
+        }
+        set xs [lmap place $places {lindex $place 0}]
+        set ys [lmap place $places {lindex $place 1}]
+        set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {max($span_x, $span_y) <= $span_limit} {
+            continue
+        }
+
+        # Groups along the longer side, each no wider than the limit
+        set axis [expr {$span_x >= $span_y ? 0 : 1}]
+        set groups {}
+        set group {}
+        set start {}
+        foreach place [lsort -real -index $axis $places] {
+            set position [lindex $place $axis]
+            if {$start ne {} && $position - $start > $span_limit} {
+                lappend groups $group
+                set group {}
+                set start {}
+            }
+            if {$start eq {}} {
+                set start $position
+            }
+            lappend group $place
+        }
+        lappend groups $group
+
+        # The gate keeps the group nearest to it
+        lassign [$gate getLocation] gate_x gate_y
+        set gate_position [expr {($axis == 0 ? $gate_x : $gate_y) / double($dbu)}]
+        set nearest 0
+        set best {}
+        set index 0
+        foreach group $groups {
+            set middle [expr {([lindex $group 0 $axis] + [lindex $group end $axis]) / 2.0}]
+            set distance [expr {abs($middle - $gate_position)}]
+            if {$best eq {} || $distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+            incr index
+        }
+
+        set name [$gate getName]
+        set index 0
+        foreach group $groups {
+            if {$index == $nearest} {
+                incr index
+                continue
+            }
+            set clone_name "[string map {\\ {}} $name]_region$index"
+            set clone [odb::dbInst_create $block [$gate getMaster] $clone_name]
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${clone_name}_gclk]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach place $group {
+                set iterm [lindex $place 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 0}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}]
+            $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $clone setPlacementStatus PLACED
+            incr index
+            incr count
+        }
+        puts "clock gate: $name drives [llength $places] sinks over [format %.1f [expr {max($span_x, $span_y)}]] um, [llength $groups] regions"
+    }
+    puts "clock gate: $count copies"
+}

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source $::env(DESIGN_DIR)/clock.tcl
+source [file dirname [info script]]/../../scripts/backend_timing.tcl
 set_thread_count $::env(BACKEND_THREADS)
 
 read_stage 3_place $slow_corner
@@ -15,6 +16,10 @@ foreach inst [macro_instances] {
         [$inst findITerm $pin] disconnect
     }
 }
+
+# CLOCK GATES BY REGION
+clone_clock_gates_by_region $clock_leaf_span_um
+global_connect
 
 # CLOCK TREE
 # The stock non-default rule on the root nets stops timing repair later (ODB-0445).
