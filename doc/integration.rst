@@ -106,7 +106,7 @@ Scan uses 16 chains stitched by location, each from ``scan_in[i]`` to ``scan_out
 flops (``SDFHx1``) have only an inverted output, so a chain's output may be the inverse of what was
 shifted in. A ``DLLx1`` lockup latch sits where a chain passes from ``hclk`` to ``core_clk`` flops.
 Synchronizer stages are not on the chains. The chain report of a build is
-``build/gfpm/reports/3_scan_chains.txt``, with each chain's length, scan-in and scan-out pins.
+``build/gfpm/reports/4_scan_chains.txt``, with each chain's length, scan-in and scan-out pins.
 
 Memory BIST runs March C- on all 24 macros at full core speed and reports each macro's result in
 BIST_FAIL. The memory test map, with each macro's instance, controller and fail bit, is in

@@ -21,8 +21,8 @@ stage_reports = @printf '%s\n' 'func SS' 'func FF' 'func TT' 'bist SS' 'bist FF'
 
 # STAGE STAMPS
 $(STAMPS)/cts.sha: $(BUILD_DIR)/3_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) flow/lib/cts.tcl scripts/repair_round.tcl $(BACKEND_TCL) \
-		--sections $(SETUP):DESIGN,LIBRARIES,PLACEMENT
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) flow/lib/cts.tcl scripts/scan_reorder.py scripts/repair_round.tcl \
+		$(BACKEND_TCL) --sections $(SETUP):DESIGN,LIBRARIES,PLACEMENT
 
 $(STAMPS)/route.sha: $(BUILD_DIR)/4_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) flow/lib/route.tcl $(BACKEND_TCL) \
@@ -37,12 +37,14 @@ $(STAMPS)/gds.sha: $(BUILD_DIR)/6_final.odb FORCE
 		--setting "lefs=$(LEF_FILES)"
 
 # CLOCK TREE
-# The tree is built in func at SS, then timing is repaired once in each mode, with both
-# corners loaded, since a session holds one set of constraints.
+# The tree is built in func at SS and the chains are reordered along its leaves. Timing is
+# then repaired once in each mode, with both corners loaded, since a session holds one set
+# of constraints.
 cts: $(BUILD_DIR)/4_cts.odb
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha $(LIB_COPIES)
 	$(call timed,cts_tree,4_1_tree,$(BACKEND_OPENROAD) flow/lib/cts.tcl)
-	$(call timed,cts_func,4_2_func,MODE=func INPUT=4_1_tree OUTPUT=4_2_func PARASITICS=placement \
+	$(call timed,scan_reorder,4_1_scan,$(OPENROAD_PYTHON) scripts/scan_reorder.py)
+	$(call timed,cts_func,4_2_func,MODE=func INPUT=4_1_scan OUTPUT=4_2_func PARASITICS=placement \
 		$(BACKEND_OPENROAD) scripts/repair_round.tcl)
 	$(call timed,cts_bist,4_3_bist,MODE=bist INPUT=4_2_func OUTPUT=4_3_bist PARASITICS=placement \
 		$(BACKEND_OPENROAD) scripts/repair_round.tcl)
@@ -93,3 +95,20 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	$(call timed,gds,6_2_gds,nice $(PYTHON_EXE) scripts/gds_stream.py $(BUILD_DIR)/6_final.def $@ --top $(DESIGN) \
 		--tech $(KLAYOUT_TECH) $(addprefix --lef ,$(LEF_FILES)) $(addprefix --cells ,$(CELL_GDS)) \
 		--no-layout 'fakeregfile_.*')
+
+# GRID AND HOLD PROBES
+# Static drop of one rail on any stage (IR_STAGE, IR_NET), and the hold buffers of a stage
+# by class. Neither is a sign-off figure.
+IR_STAGE ?= 3_place
+IR_NET ?= VDD
+HOLD_STAGE ?= 6_final
+.PHONY: ir-probe hold-classes
+ir-probe:
+	@mkdir -p $(REPORTS)
+	IR_INPUT=$(BUILD_DIR)/$(IR_STAGE).odb IR_NET=$(IR_NET) IR_OUTPUT=$(REPORTS)/$(IR_STAGE)_ir_$(IR_NET).csv \
+		$(REPORT_OPENROAD) scripts/ir_probe.tcl | tee $(REPORTS)/$(IR_STAGE)_ir_$(IR_NET).txt | grep -A9 'IR report'
+
+hold-classes:
+	@mkdir -p $(REPORTS)
+	HOLD_ODB=$(BUILD_DIR)/$(HOLD_STAGE).odb $(REPORT_OPENROAD) scripts/hold_classes.tcl | grep -v '^\[INFO' \
+		| tee $(REPORTS)/$(HOLD_STAGE)_hold_classes.txt

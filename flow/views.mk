@@ -6,7 +6,7 @@ VIEWS_CORNERS := SS FF TT
 VIEWS_MODES := func shift bist
 VIEWS_PARALLEL := 4
 VIEWS_OPENROAD := nice openroad -no_splash -no_init -threads 1 -exit
-CHAIN_REPORT := $(REPORTS)/3_scan_chains.json
+CHAIN_REPORT := $(REPORTS)/4_scan_chains.json
 
 # Only the final database is built for the views. Any other stage is read as it stands,
 # to try the views before routing, and has no GDS.

@@ -9,7 +9,7 @@ CHECK_OPENROAD_PYTHON := nice openroad -no_splash -python -exit
 # bad cases start from
 CHECK_ODB ?= $(or $(lastword $(wildcard $(addprefix $(FLOW_BUILD)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))),$(FLOW_BUILD)/6_final.odb)
 CHECK_NETLIST ?= $(or $(lastword $(wildcard $(addprefix $(FLOW_BUILD)/,3_place.v 4_cts.v 5_route.v 6_final.v))),$(FLOW_BUILD)/6_final.v)
-CHECK_CHAINS ?= $(FLOW_BUILD)/reports/3_scan_chains.json
+CHECK_CHAINS ?= $(FLOW_BUILD)/reports/4_scan_chains.json
 CHECK_PLACED ?= $(FLOW_BUILD)/3_place.odb
 
 CHECK_ENV := CHECK_ODB=$(CHECK_ODB) CHECK_LIB_DIR=$(CHECKS_LIB) CHECK_OUT=$(CHECKS_DIR)

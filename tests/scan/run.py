@@ -70,7 +70,7 @@ def connections(ports):
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation through every chain of a netlist")
     parser.add_argument("netlist", type=Path)
-    parser.add_argument("--chains", type=Path, default=Path("build/gfpm/reports/3_scan_chains.json"))
+    parser.add_argument("--chains", type=Path, default=Path("build/gfpm/reports/4_scan_chains.json"))
     parser.add_argument("--out", type=Path, default=Path("build/checks/scan"))
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
