@@ -210,6 +210,62 @@ descriptor macro) and six channels of 14 um, 175.2 um in all. The core is 185.76
 two rows are 33.6 um high each, which leaves a middle band of 47.3 um for the scheduler, reader,
 header unit, packer, registers and BIST control.
 
+Power grid
+^^^^^^^^^^
+
+The block is fed from its M9 straps, which are its supply pins. At 0.7 V the 16 buffer macros draw
+4.3 mA each at the specification's 3.0 mW and the 8 descriptor macros 1.4 mA at 1.0 mW, 80 mA in
+all. The cells draw about 30 mA at the workload (21 mW, the sign-off power of route-2 less its
+macros), so each rail carries about 110 mA.
+
+The macros' supply pins are M4 stripes across their full width, 12 for VDD on a descriptor macro
+(every 1.536 um) and 45 on a buffer macro (every 0.768 um). In route-2 they met only the core's
+0.12 um M5 straps, one or two a macro, and the drop reached 5.6% at the descriptor macros, which
+carry the narrowest stripes. With one layer at a time made ideal, the probe of that database put
+2.6 points of its 5.7% on M5, 1.6 on M6, 1.0 on M7, 0.9 on the V4 cuts, 0.7 on the M4 stripes and
+0.7 on M8 and M9. The grid is therefore built in two parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Core grid
+     - Over each macro
+   * - M1, M2
+     - 0.018 um rails on every row
+     -
+   * - M5
+     - 0.12 um every 4.32 um
+     - 0.312 um every 2 um, from 0.8 um
+   * - M6
+     - 0.288 um every 5.4 um
+     - 0.576 um every 5.4 um, from 0.5 um
+   * - M7
+     - 0.544 um every 10.8 um
+     - 0.544 um every 3 um, from 1 um
+   * - M8
+     - 2 um every 10.8 um
+     -
+   * - M9 (pins)
+     - 2 um every 10.8 um
+     -
+
+Pitches are from one VDD strap to the next, and the VSS strap follows at the given spacing. Over a
+descriptor macro three M5 straps of each rail cross its 12 stripes, so its 1.4 mA enters through 36
+via arrays of about 40 uA each, and over a buffer macro four straps cross 45 stripes at about
+24 uA each. Each macro has at least two M7 straps of each rail, and at least one M8 strap of each rail
+crosses it, so the current rises within the macro's own outline. M8 and M9 carry no signals and
+take the widest straps that the rules allow, which puts a VDD M9 strap within 5.4 um of every
+point; 17 of them carry about 6.5 mA each. The macro straps stay clear of the pin edge on either
+side, and over the macros they take about two fifths of the M5 and M7 tracks and a quarter of the
+M6 tracks, while the macros cover a quarter of the core. The trial global route of that placement
+had no overflow.
+
+On the placement of the trial run, the probe (``make ir-probe``) reads 1.64% on VDD and 1.79% on
+VSS with the specification's macro power, and 2.82% on VDD when every macro draws the 6.2 mW that
+its Liberty view gives at the workload. The sign-off figures of the final database are in the run
+record.
+
 Macro read path
 ^^^^^^^^^^^^^^^
 

@@ -290,3 +290,68 @@ proc clone_clock_gates_by_region {span_limit} {
     }
     puts "clock gate: $count copies"
 }
+
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival at the registers, so a register on a path
+# from a data input or to an output must take its clock close to that mean. After the tree,
+# a port register of core_clk that takes it more than the limit early gets a buffer of its
+# own on its leaf. Late ones are reported only.
+proc balance_port_registers {limit_ps buffer_cell} {
+    set time_unit_ps [expr {[sta::unit_scale time] * 1e12}]
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {core_clk hclk core_rst_n hresetn test_mode scan_en}} {
+            lappend inputs $port
+        }
+    }
+    set port_registers [dict create]
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set end [get_property $path endpoint]
+        if {![get_property $end is_port]} {
+            dict set port_registers [get_full_name [get_cells -of_objects $end]] 1
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set start [get_property $path startpoint]
+        if {![get_property $start is_port]} {
+            dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+        }
+    }
+
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[get_name [lindex [get_property $pin clocks] 0]] ne "core_clk"} {
+            continue
+        }
+        dict set arrivals [get_full_name $pin] [expr {([get_property $pin arrival_min_rise]
+            + [get_property $pin arrival_max_rise]) / 2 * $time_unit_ps}]
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+    set count 0
+    dict for {pin time} $arrivals {
+        set register [file dirname $pin]
+        if {![dict exists $port_registers $register] || [string match *sync_stage* $register]} {
+            continue
+        }
+        set offset [expr {$time - $mean}]
+        if {$offset > $limit_ps} {
+            puts [format "port register: %s %.1f ps late, left as it is" $pin $offset]
+        } elseif {$offset < -$limit_ps} {
+            set net [get_nets -of_objects [get_pins $pin]]
+            set db_pin [sta::sta_to_db_pin [get_pins $pin]]
+            lassign [$db_pin getAvgXY] found x y
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            set name "clkport_$count"
+            insert_buffer -net $net -load_pins [get_pins $pin] -buffer_cell $buffer_cell \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $name -net_name ${name}_net
+            puts [format "port register: %s %.1f ps early, buffered" $pin [expr {-$offset}]]
+            incr count
+        }
+    }
+    puts [format "port register: mean arrival %.1f ps, %d buffered" $mean $count]
+}

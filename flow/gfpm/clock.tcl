@@ -4,6 +4,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 25      ;# um, short leaf nets on the routed tree
 set port_register_skew_ps 30
+# Early port registers get their own leaf buffer after the tree, which leaves room for the
+# routed wires.
+set port_register_balance_ps 20
+set port_register_buffer BUFx4_ASAP7_75t_L
 set clock_slew_limit_ps 60          ;# clock pins at typical
 
 # MACRO CLOCK PINS

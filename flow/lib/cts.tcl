@@ -90,6 +90,11 @@ foreach inst [macro_instances] {
 }
 global_connect
 
+# PORT REGISTERS
+estimate_parasitics -placement
+balance_port_registers $port_register_balance_ps $port_register_buffer
+global_connect
+
 # LEGALIZATION
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
