@@ -79,3 +79,52 @@ check-views-bad:
 	@grep -Eq '^test description: chain 3 differs from the chain report at flop 100' $(VIEWS_CASES)/chains_bad.log \
 		|| { tail -n 5 $(VIEWS_CASES)/chains_bad.log; echo "chains_bad FAIL: not refused at the swapped flop"; exit 1; }
 	@echo "chains_bad PASS: $$(grep -m1 '^test description' $(VIEWS_CASES)/chains_bad.log)"
+
+# READ-BACK
+# The views are read as they stand in fresh sessions, as a parent reads them, and the
+# Liberty arcs of some ports are set against the block's flat timing at each corner.
+# make views is no prerequisite, so that views which must not be rebuilt can be read.
+VIEWS_CHECK_DIR ?= $(BUILD_DIR)/views_check
+VIEWS_CHECK_PARALLEL := 2
+VIEWS_CHECK_STA := nice sta -no_splash -no_init -threads 1 -exit
+VIEWS_CHECK_ENV := VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE)
+VIEWS_READ := $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(addprefix $(DESIGN)_,$(addsuffix .lib,$(VIEWS_CORNERS)))
+
+# One Liberty and one flat session a corner, two corners at a time
+VIEWS_CHECK_RUN := printf '%s\n' $(VIEWS_CORNERS) | xargs -P $(VIEWS_CHECK_PARALLEL) -L 1 sh -c \
+	'log=$(VIEWS_CHECK_DIR)/read_$$0.log; export $(VIEWS_CHECK_ENV) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) CORNER=$$0; \
+	{ READ_STEP=liberty $(VIEWS_CHECK_STA) scripts/read_views.tcl \
+	&& READ_STEP=flat $(VIEWS_OPENROAD) scripts/read_views.tcl; } > $$log 2>&1 \
+	|| { tail -n 20 $$log; exit 255; }'
+
+.PHONY: check-views check-views-readback-bad
+
+check-views:
+	@missing=""; for file in $(VIEWS_READ); do test -s $(VIEWS_DIR)/$$file || missing="$$missing $$file"; done; \
+		if [ -n "$$missing" ]; then echo "check-views: missing in $(VIEWS_DIR):$$missing"; exit 1; fi
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -rf $(VIEWS_CHECK_DIR)/constraints
+	@rm -f $(VIEWS_CHECK_DIR)/*.txt $(VIEWS_CHECK_DIR)/*.rst $(VIEWS_CHECK_DIR)/*.log $(VIEWS_CHECK_DIR)/parent.v
+	@mkdir -p $(VIEWS_CHECK_DIR)/constraints
+	@cp $(SDC_INPUTS) $(VIEWS_CHECK_DIR)/constraints/
+	@sed -i '/^set_driving_cell/d' $(VIEWS_CHECK_DIR)/constraints/*
+	@READ_STEP=abstract VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(VIEWS_CHECK_ENV) \
+		$(VIEWS_OPENROAD) scripts/read_views.tcl > $(VIEWS_CHECK_DIR)/read_abstract.log 2>&1 \
+		|| { tail -n 10 $(VIEWS_CHECK_DIR)/read_abstract.log; exit 1; }
+	@cat $(VIEWS_CHECK_DIR)/abstract.txt
+	@$(VIEWS_CHECK_RUN)
+	@for corner in $(VIEWS_CORNERS); do echo; cat $(VIEWS_CHECK_DIR)/table_$$corner.rst; done
+
+# BAD INPUT
+# The abstract without its VDD pin, which the read-back must refuse
+check-views-readback-bad:
+	@mkdir -p $(VIEWS_CHECK_DIR)/cases
+	@awk '/^  PIN VDD$$/ {skip = 1} !skip {print} /^  END VDD$$/ {skip = 0}' $(VIEWS_DIR)/$(DESIGN).lef \
+		> $(VIEWS_CHECK_DIR)/cases/no_vdd.lef
+	@! grep -q 'PIN VDD' $(VIEWS_CHECK_DIR)/cases/no_vdd.lef || { echo "no_vdd FAIL: the case keeps its VDD pin"; exit 1; }
+	@if READ_STEP=abstract VIEWS_LEF=$(VIEWS_CHECK_DIR)/cases/no_vdd.lef VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)/cases \
+		$(VIEWS_CHECK_ENV) $(VIEWS_OPENROAD) scripts/read_views.tcl > $(VIEWS_CHECK_DIR)/cases/no_vdd.log 2>&1; then \
+		tail -n 5 $(VIEWS_CHECK_DIR)/cases/no_vdd.log; echo "no_vdd FAIL: the abstract without VDD was taken"; exit 1; fi
+	@grep -Eq '^read views: .*no_vdd.lef has no VDD pin on M9' $(VIEWS_CHECK_DIR)/cases/no_vdd.log \
+		|| { tail -n 5 $(VIEWS_CHECK_DIR)/cases/no_vdd.log; echo "no_vdd FAIL: not refused for the missing VDD pin"; exit 1; }
+	@echo "no_vdd PASS: $$(grep -m1 '^read views' $(VIEWS_CHECK_DIR)/cases/no_vdd.log)"
