@@ -131,15 +131,50 @@ ci-flow: $(BUILD_DIR)/3_2_scan.odb
 	@$(PYTHON) scripts/check_log.py $(LOGS)/ci_checks.log $(words $(MODES))
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci -j $(CI_SIGNOFF_CORES)
 
-# The README's test command: every CI step runs, and the summary line counts them.
+# The README's test command. The steps run side by side, each in its own make and into its own
+# log in build/gfpm/ci, and the summary line counts them. Each database of the flow is built
+# once, before the steps that read it, so that no two makes build the same stage.
 CI_STEPS := model ci-signoff ci-flow early check-floorplan check-floorplan-bad
+CI_DIR := $(BUILD_DIR)/ci
+
+# Cores by step. The flow's sessions and the flow checks take the six threads of the setup, and
+# the early run times its three modes at three corners, nine sessions at once.
+CI_SIGNOFF_CORES := 4
+CI_EARLY_CORES := 9
+$(CI_DIR)/early: private CI_SETTINGS := THREADS=$(CI_EARLY_CORES)
+
+# Runs one target into its log and prints the log whole when it ends. The marker file is
+# written on a pass only.
+ci_run = @start=$$(date +%s); \
+	$(MAKE) --no-print-directory -S $(2) PLACED_ODB=$(BUILD_DIR)/3_place.odb $(CI_SETTINGS) > $@.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); verdict=passed; [ $$status -eq 0 ] || verdict=FAILED; \
+	echo "ci: log of $(1)"; cat $@.log; echo "ci: $(1) $$verdict in $$seconds s"; \
+	echo "$(1) $$verdict $$seconds s" >> $(CI_DIR)/times.txt; \
+	[ $$status -ne 0 ] || echo "$$seconds" > $@; exit $$status
+
+# SHARED STAGES
+# The flow checks run beside detailed placement, which reads the same database.
+$(CI_DIR)/stitched:
+	$(call ci_run,flow to 3_2_scan,$(BUILD_DIR)/3_2_scan.odb)
+
+$(CI_DIR)/placed: $(CI_DIR)/stitched
+	$(call ci_run,flow to 3_place,$(BUILD_DIR)/3_place.odb)
+
+# STEPS
+$(CI_DIR)/ci-flow: $(CI_DIR)/stitched
+$(CI_DIR)/early $(CI_DIR)/check-floorplan $(CI_DIR)/check-floorplan-bad: $(CI_DIR)/placed
+$(addprefix $(CI_DIR)/,$(CI_STEPS)):
+	$(call ci_run,$(@F),$(@F))
+
+# A step whose stage failed is not run and counts as failed.
 test:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) --output-sync=target $(addprefix $(CI_DIR)/,$(CI_STEPS)) || true
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step PLACED_ODB=$(BUILD_DIR)/3_place.odb; then \
-			passed=$$((passed + 1)); echo "ci: $$step passed"; \
-		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+		if [ -f $(CI_DIR)/$$step ]; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); [ -f $(CI_DIR)/$$step.log ] || echo "ci: $$step FAILED, not run as its stage failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
