@@ -36,6 +36,10 @@ A core reset alone returns every core-domain register, buffer, queue, the schedu
 stream to their reset state. The AHB-Lite slave keeps answering (see `Resets seen from the AHB-Lite port`_).
 A fabric reset alone leaves traffic running, and every register in the core domain keeps its value.
 
+The bridge between the two clocks does not rely on their ratio, so the core clock may run slower
+than nominal, for example at bring-up. The testbench checks fabric resets in mid-access with the
+core clock at 2.0 ns as well as at 0.889 ns.
+
 Client interface (west)
 -----------------------
 
