@@ -34,6 +34,7 @@ all: place report
 -include tb/bench.mk
 -include model/model.mk
 -include tests/cases/floorplan.mk
+-include tests/formal/formal.mk
 -include scripts/checks.mk
 -include flow/backend.mk
 -include flow/views.mk
