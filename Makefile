@@ -180,13 +180,16 @@ test:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
-# The block from synthesis to GDS and its hand-off views, then the sign-off command and the
-# project's own checks. Every part runs, and the target fails if any did.
+# The block from synthesis to GDS and its hand-off views, then the sign-off command, the
+# project's own checks with their bad inputs, the read-back of the views and the proof of
+# the surviving mutant. Every part runs, and the target fails if any did.
 signoff: gds views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-bad check-views-readback-bad || status=1; \
+	$(MAKE) --no-print-directory prove-mbist-done || status=1; \
 	exit $$status
 
 # Removes this flow's stages only; later stages in the same folder are left alone
