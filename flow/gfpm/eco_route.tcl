@@ -14,8 +14,16 @@ if {[file exists $reroute_file]} {
     set reroute_pins [split [string trim [read $stream]] "\n"]
     close $stream
 }
+# The router names a pin without the escapes that the database keeps in bus brackets.
 foreach name $reroute_pins {
-    set iterm [$block findITerm $name]
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+        error "eco route: no instance in pin name $name"
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "eco route: no net on pin $name"
     }
