@@ -266,7 +266,9 @@ proc clone_clock_gates_by_region {span_limit} {
                 incr index
                 continue
             }
-            set clone_name "[string map {\\ {}} $name]_region$index"
+            # The copy keeps the escaped brackets of the gate's name, or the SPEF would read
+            # them as a bus index and lose the copy's pins.
+            set clone_name "${name}_region$index"
             set clone [odb::dbInst_create $block [$gate getMaster] $clone_name]
             foreach pin {CLK ENA SE} {
                 [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
