@@ -58,9 +58,9 @@ empty.
 The step is redone only when one of its inputs changes: the database, the SPEF, the GDS, the chain
 report, the constraints, the scripts or the library settings of ``flow/gfpm/setup.tcl``.
 
-The abstract obstructs M8 and M9 over the whole block too, although only the power straps use
-them there. A parent grid therefore meets ``VDD`` and ``VSS`` at the M9 pins and does not cross
-the block on its own straps.
+The abstract obstructs M8 and M9 over the whole block too, since the block's power straps fill
+them at a 10.8 um pitch. A parent grid therefore meets ``VDD`` and ``VSS`` at the M9 pins and does
+not cross the block on its own straps. The strap places are in ``doc/integration.rst``.
 
 Liberty views
 -------------
@@ -84,6 +84,8 @@ Liberty views
 * The ``core_clk`` and ``hclk`` pins carry the block's clock insertion delay as
   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the parent's clock tree must
   balance against.
+* ``write_timing_model`` gives each output the late clock-to-output as its earliest too, so a
+  parent's hold check on the block's outputs is optimistic by the difference in the table below.
 
 Parasitics
 ----------
@@ -146,3 +148,71 @@ Before the clock tree is built the clocks are still propagated, so the clock arc
 time the unbuffered clock nets and mean nothing. For example::
 
    make views BUILD_DIR=build/trial VIEWS_SOURCE=3_place VIEWS_PARASITICS=placement
+
+Reading the views back
+----------------------
+
+``make check-views`` reads the views as they stand in fresh sessions, as a parent reads them, and
+compares the Liberty arcs of ten ports with the block's flat timing. One OpenROAD session reads the
+kit's technology LEF and ``gfpm.lef``. For each corner an OpenSTA session reads ``gfpm_<corner>.lib``
+under a parent netlist that wires every port of ``gfpm.v`` to a port of its own, with propagated
+clocks of 0.889 and 2.0 ns, and an OpenROAD session times the final database with ``gfpm.spef`` and
+the constraints of the Liberty views. Both give the setup and hold of an input and the
+clock-to-output of an output against the edge at the clock pin, at the same output load, and the
+flat figures are taken without derates and uncertainty, as the models are written. The target
+fails if a view does not read, and ``make check-views-readback-bad`` shows it refusing an abstract
+without its ``VDD`` pin. Both run in ``make signoff``.
+
+On the views of route-3 we found:
+
+* The abstract reads over the technology LEF alone. It has the 190.08 by 118.8 um outline, 651
+  input and 186 output pins, which match the port bits of ``gfpm.v``, 17 ``VDD`` and 18 ``VSS``
+  shapes on M9, and M1 to M9 and the threshold-voltage layers obstructed.
+* Setup and hold of the inputs match the flat timing exactly at every corner.
+* The latest clock-to-output is at most 0.8 ps shorter than flat.
+* The earliest clock-to-output is the late one, as noted above. Flat, the earliest output comes
+  6.1 to 21.7 ps earlier at FF and 12.7 to 45.5 ps earlier at SS, ``ahb_readyout`` most.
+* None of the compared paths passes a macro, so no figure rests on the typical SRAM views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Check
+     - SS Liberty (ps)
+     - SS flat (ps)
+     - FF Liberty (ps)
+     - FF flat (ps)
+   * - ``client_data[0]``
+     - setup / hold
+     - -76.4 / 110.6
+     - -76.4 / 110.6
+     - -73.0 / 95.4
+     - -73.0 / 95.4
+   * - ``ahb_addr[2]``
+     - setup / hold
+     - 124.3 / 6.7
+     - 124.3 / 6.7
+     - 47.2 / 22.6
+     - 47.2 / 22.6
+   * - ``odu_data[0]``
+     - clock to output, max / min
+     - 363.8 / 363.1
+     - 364.3 / 350.2
+     - 210.4 / 209.6
+     - 210.9 / 203.5
+   * - ``client_ready[0]``
+     - clock to output, max / min
+     - 450.4 / 444.2
+     - 450.7 / 428.8
+     - 257.1 / 255.8
+     - 257.3 / 248.2
+   * - ``ahb_readyout``
+     - clock to output, max / min
+     - 322.8 / 309.0
+     - 323.6 / 263.5
+     - 173.7 / 169.6
+     - 174.4 / 147.9
+
+The tables of all ten ports at SS, TT and FF, with the flat figures under the block's own derates
+and uncertainty as well, are written to ``build/gfpm/views_check/``.

@@ -2,14 +2,22 @@ Integration notes
 =================
 
 The slice is one flat ASAP7 block, ``gfpm``, and twelve copies of it serve the twelve ODU4 lines of
-the mapper. These notes give what chip integration needs to place, connect, time and test it. The
-function at its ports is specified in ``doc/interface.rst``.
+the mapper. These notes give what chip integration needs to place, supply, clock, time and test
+it. The function at its ports is specified in ``doc/interface.rst``, and the views are described
+in ``doc/handoff.rst``. Figures of the layout come from the run named in the README.
 
-Outline and pins
-----------------
+Placement
+---------
 
-The outline is a 1.6:1 rectangle with west and east as the short edges. Its size is set in
-``flow/gfpm/setup.tcl`` from the synthesized area at 53% utilization and is fixed at RTL freeze.
+The block is 190.08 by 118.8 um, with west and east as the short edges, and its abstract
+obstructs M1 to M9 over the whole outline. It may be placed in any of the four orientations that
+keep its rows horizontal (N, FN, S, FS). A copy's origin must lie on the parent's site grid
+(0.054 by 0.27 um), and its M9 supply pins, whose places are given under Supply, must meet the
+parent's straps.
+
+The core is inset 2.16 um from each edge, and the pins lie on that margin. Parent cells may abut
+the outline, but the parent should keep a 2 um channel free of its own routing blockages along the
+pin edges, so that each pin can be reached on its own layer.
 
 .. list-table::
    :header-rows: 1
@@ -33,47 +41,117 @@ The outline is a 1.6:1 rectangle with west and east as the short edges. Its size
 The client MAC adapters abut the west edge, so their pins should face the slice's pins in the same
 order. The framer sits across a channel on the east side.
 
-Supplies
---------
+Supply
+------
 
-``VDD`` and ``VSS`` are block pins on M9 straps. M8 and M9 carry power only, and signals stay on M1
-to M7. The abstract obstructs every layer over the block, M8 and M9 included, so the parent grid
-meets the block at its M9 supply pins rather than crossing it on straps of its own. The static
-drop inside the block counts against the 3% limit of the specification together with the drop of
-the parent grid, so the parent's share is what remains after the block's own figure.
+``VDD`` and ``VSS`` are pins on the block's M9 straps. M8 and M9 over the block carry power only,
+and every signal of the block stays on M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Centre of the first VSS strap
+     - Centre of the first VDD strap
+   * - M9 (pins)
+     - vertical
+     - 2.0 um
+     - 10.8 um
+     - x = 4.16 um
+     - x = 7.16 um
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 10.8 um
+     - y = 4.16 um
+     - y = 7.16 um
+
+Places count from the block's origin in its N orientation. There are 18 VSS and 17 VDD pins on M9,
+each running the height of the core.
+
+The parent lands its own M9 straps on the block's pins, or crosses them with its M8 or higher
+straps, at the same pitch and offset. The parent may route nothing over the block, since the
+abstract obstructs every layer. The block's own static drop from its M9 pins is
+1.64% on ``VDD`` and 1.79% on ``VSS`` by the project's probe of route-3 with the specification's
+macro power (sign-off did not measure it on route-3, see the README), and the parent's drop to
+those pins adds to it. With the 3% limit of the specification shared out between the levels, the
+parent's grid may drop about 1.2% of the supply to the block's pins.
 
 Clocks and resets
 -----------------
 
-``core_clk`` (0.889 ns) and ``hclk`` (2.0 ns) are asynchronous. Only single-bit request, acknowledge
-and core-up signals cross between them, through two-flop synchronizers, with the bridge data held
-stable. ``core_rst_n`` and ``hresetn`` are asynchronous at the pins and must be held low for at least
-three edges of their own clock. A reset of one domain alone is defined in ``doc/interface.rst``.
+``core_clk`` (0.889 ns) and ``hclk`` (2.0 ns) are asynchronous. Only single-bit request,
+acknowledge and core-up signals cross between them, through two-flop synchronizers, with the
+bridge data held stable.
 
-Port timing
------------
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean insertion delay, SS / TT / FF
+     - Registers
+   * - ``core_clk``
+     - 281.4 / 207.6 / 165.6 ps at the registers, 244.3 / 180.4 / 144.2 ps at the macros
+     - 8,658 registers and 24 macros
+   * - ``hclk``
+     - 105.4 / 78.6 / 63.9 ps
+     - 93 registers
+
+The Liberty views carry these delays as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+on the clock pins, and the parent's tree balances its own registers against them.
+
+Port budgets count from the mean clock arrival at the block's port registers, and the block keeps
+those registers within 30 ps of that mean. Every data input is registered in the block before any
+logic, and every data output comes from a register.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the block
+     - Budget outside the block, in and out
    * - ``client_*``
      - ``core_clk``
-     - 400 ps in and out
+     - 400 ps
    * - ``odu_enable``, ``odu_data``
      - ``core_clk``
-     - 450 ps in and out
+     - 450 ps
    * - ``ahb_*``
      - ``hclk``
-     - 1.0 ns in and out
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 1.0 ns
+   * - ``scan_in``, ``scan_out``
      - both clocks at 5.0 ns in shift
-     - set in ``constraints/shift.sdc``
+     - 400 ps
 
-Every data input is registered in the block before any logic, and every data output comes from a
-register. Budgets count from the mean clock arrival at the block's port registers.
+``core_rst_n`` and ``hresetn`` are asynchronous at the pins and must be held low for at least
+three edges of their own clock. Each is synchronized inside the block, and each resets its own
+domain alone:
+
+* A core reset ends every frame in flight, empties the buffers, queues and the prefetch queue,
+  clears the registers to their reset values and drops ``client_ready``. An AHB transfer that meets
+  it ends with ERROR. After the reset each ingress discards words up to the next start word.
+* A fabric reset ends the AHB slave and the bridge. Traffic on the core side goes on with the
+  enables that it held. A transfer whose address phase is in the first ``hclk`` cycle after
+  ``hresetn`` rises is held with ``ahb_readyout`` low and served once the slave's reset has ended.
+
+The rules for transfers in flight are in ``doc/interface.rst``.
+
+Memory BIST over AHB-Lite
+-------------------------
+
+Memory BIST runs March C- on all 24 macros at full core speed, ten operations a word.
+
+1. Write 0 to CLIENT_ENABLE (0x004) and wait until every open frame has left the block.
+2. Write 1 to BIST_CONTROL (0x008). OKAY means that BUSY is set and the run has started. ERROR
+   means that a client was enabled or a frame was still in the block, and nothing was started.
+3. Poll BIST_STATUS (0x00C) until DONE (bit 0) is set. A run takes 1,284 core cycles, 1.14 us.
+4. Read BIST_FAIL (0x010), one fail flag a macro as the memory test map gives, and BIST_CYCLES
+   (0x014), which reads 1,284.
+5. Write the client enables again. The block carries traffic from the edge after DONE is set and
+   needs no reset.
 
 Test
 ----
@@ -100,17 +178,28 @@ Test
    * - Memory BIST
      - 0
      - 0
-     - 0.889 and 2.0 ns; started by a register write
+     - 0.889 and 2.0 ns, started by a register write
 
-Scan uses 16 chains stitched by location, each from ``scan_in[i]`` to ``scan_out[i]``. The scan
-flops (``SDFHx1``) have only an inverted output, so a chain's output may be the inverse of what was
-shifted in. A ``DLLx1`` lockup latch sits where a chain passes from ``hclk`` to ``core_clk`` flops.
-Synchronizer stages are not on the chains. The chain report of a build is
-``build/gfpm/reports/4_scan_chains.txt``, with each chain's length, scan-in and scan-out pins.
+Scan uses 16 chains of 546 flops, each from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
+(``SDFHx1``) drive the chain from their inverted output. Chains that hold ``hclk`` flops begin
+with them, and a ``DLLx1`` lockup latch sits where the chain passes to ``core_clk`` flops.
+Synchronizer stages are not on the chains. After the clock tree each chain visits its
+``core_clk`` flops leaf by leaf, so the order within a chain follows the tree and not the floorplan.
 
-Memory BIST runs March C- on all 24 macros at full core speed and reports each macro's result in
-BIST_FAIL. The memory test map, with each macro's instance, controller and fail bit, is in
-``doc/interface.rst``. Each macro's place in the floorplan follows from its client: clients 0 to 3
-in the north row and 4 to 7 in the south row, west to east, with the two buffer macros of a client
-facing one channel and the descriptor macros of clients 0 and 1, 2 and 3, 4 and 5, 6 and 7 facing
-each other.
+The test pins, chains with their ends, lockups and polarity, and the BIST registers are listed in
+``doc/gfpm_test_pins.txt``, and every macro with its master, controller, fail bit, place and
+orientation in ``doc/gfpm_memory_map.txt``. Both are generated from the final database by
+``scripts/test_description.py``.
+
+Caveats
+-------
+
+* The SRAM macros have a typical Liberty view only, which is read at every corner with a 10%
+  derate. Every figure on a path through a macro is an estimate.
+* The kit's extraction rules hold one process model, so the SPEF has a single corner and serves
+  SS, TT and FF alike.
+* The Liberty views give the late clock-to-output as the earliest too, so a parent's hold check
+  on the block's outputs is optimistic by up to 21.7 ps at FF and 45.5 ps at SS (``ahb_readyout``). Hold at a receiver of these outputs
+  is timed flat with ``gfpm.v`` and ``gfpm.spef``, or with that margin.
+* The specification's macro power (3.0 and 1.0 mW) sets the grid. The macros' Liberty views give
+  about 6.2 mW each at the workload, which the power figure of the sign-off run includes.
