@@ -263,8 +263,8 @@ had no overflow.
 
 On the placement of the trial run, the probe (``make ir-probe``) reads 1.64% on VDD and 1.79% on
 VSS with the specification's macro power, and 2.82% on VDD when every macro draws the 6.2 mW that
-its Liberty view gives at the workload. The sign-off figures of the final database are in the run
-record.
+its Liberty view gives at the workload. On the final database of route-3 it reads 1.64% and 1.79%;
+sign-off did not judge that database's drop (``runs/route-3.rst``).
 
 Macro read path
 ^^^^^^^^^^^^^^^
@@ -315,6 +315,8 @@ Size
      - 45,058
    * - Routed, with clock tree, hold and ECO buffers (route-2)
      - 50,080
+   * - Routed, with clock tree, hold and ECO buffers (route-3)
+     - 48,918
    * - Plan as placed, with clock tree and hold buffers
      - about 50,000
 

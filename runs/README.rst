@@ -74,6 +74,24 @@ clocks.
      - 0 router, sign-off drc and lvs pass
      - 12,937 (61%)
      - 50,080
+   * - `place-5 <route-3.rst>`_
+     - placement, trial global route (of the new grid)
+     - +1.5 / +1.5
+     - 0 / 0
+     - +16.8 / -12.4
+     - placement 0.099, global route 0
+     - not routed
+     - 12,457 (59%)
+     - 45,111
+   * - `route-3 <route-3.rst>`_
+     - GDS, views and sign-off by one ``make signoff`` (of place-5)
+     - +11.6 / +11.6 (extracted, propagated clocks)
+     - 0 / 0
+     - met at SS and FF in every mode, worst +9.4
+     - global route 0
+     - 0 router, sign-off drc and lvs pass
+     - 12,859 (60%)
+     - 48,918
 
 Area is that of the cells and macros as placed, with the utilization of the core in parentheses.
 Cells excludes taps, end caps and macros. The placement overflow is the global placer's final density
@@ -85,12 +103,15 @@ overflow. The trial global route of place-2 and the flow's own checks are descri
   outline, and place-3.
 * `first-route.rst <first-route.rst>`_: a first clock tree and detailed route of place-2, made to
   learn the back end while the RTL changed.
-* ``signoff.csv``: the main figures of route-2's sign-off run, written by
+* ``signoff.csv``: the main figures of route-3's sign-off run, written by
   ``signoff run signoff/gfpm.toml --record``.
 * `route-2.rst <route-2.rst>`_: the congestion of place-3 and its fix, and the frozen RTL from
   placement through the clock tree, routing and two ECO passes to GDS, with the sign-off run.
+* `route-3.rst <route-3.rst>`_: the static drop of route-2 read layer by layer and the grid that
+  followed, clock gates copied by region, chains reordered along the clock tree, hold buffers by
+  class, and one ``make signoff`` from an empty build folder.
 * `flow-checks.rst <flow-checks.rst>`_: the checks that CI runs on the placed design, each seen to
   fail on a damaged input, and the clock gates that the flow's timer cannot pass in ``bist``.
 
-The routed layout of route-2 is in ``6_final.png`` and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
+The routed layout of route-3 is in ``6_final.png`` and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
 SLVT red), macros grey, M9 supply straps yellow.
