@@ -41,8 +41,8 @@ typical-only views are estimates.
 | BIST | March C- on 24 macros within 10,000 cycles | 1,284 cycles; a planted fault is reported on its own macro only, on RTL and netlists | bench `+test=mbist`, `+test=mbist_fault`, route-3 |
 | Scan | 16 chains within 5% | 16 chains of 546 flops; all shift exactly in the final netlist | `make check-scan`, route-3 |
 | Utilization | 53% at RTL freeze | 52.7% of the core at synthesized area, 60% routed | `doc/spec.rst`, route-3 |
-| Port registers | within 30 ps of their mean arrival | 39.3 ps at SS (one register, the next 20.6), 24.1 at FF: missed | `make check-clocks`, route-3 |
-| IR drop | at most 3% per rail | not measured by sign-off on route-3 (its power run stopped, see Open); the project's probe reads 1.64% VDD and 1.79% VSS (route-2's sign-off: 5.61% and 5.49%) | `signoff` ir, route-3 |
+| Port registers | within 30 ps of their mean arrival | 39.3 ps at SS (one register, the next 20.6), 24.1 at FF: missed | `make check-clocks` (SS) and the flow's report (FF), route-3 |
+| IR drop | at most 3% per rail | not measured by sign-off on route-3 (its power run stopped, see Open); the project's probe reads 1.64% VDD and 1.79% VSS (route-2's sign-off: 5.61% and 5.49%) | `make ir-probe`, route-3 |
 | Clock slew | at most 60 ps at TT | 41.1 ps | flow report, route-3 |
 | Size | about 50,000 cells as placed | 43,464 at synthesis, 45,111 placed, 48,918 routed | route-3 |
 | Outline | die at most 22,582 um2 | 190.08 by 118.8 um, 22,582 um2 | `signoff` goals, route-3 |
