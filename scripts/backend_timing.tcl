@@ -357,3 +357,230 @@ proc balance_port_registers {limit_ps buffer_cell} {
     }
     puts [format "port register: mean arrival %.1f ps, %d buffered" $mean $count]
 }
+
+# PORT REGISTERS ON THE GLOBAL ROUTES
+# The tree stage times the clock wires on placement estimates, and the routed trunk nets
+# run longer and on more layers than those: on route-2, clock arrivals on the global
+# routes followed the routed ones to 3.6 ps rms, against 6.8 ps on the placement estimate.
+# After global routing, each port register of either clock that takes its clock more than
+# the target from its clock's mean gets the clock cells above it resized, one step of their
+# ladder at a time: each cell on its clock path with no more than a limit of clock pins
+# below it is tried one step up (late) or down (early), and the one that brings the
+# register nearest the mean is kept. The limit keeps the change local, so that the mean
+# stays where it was. The session holds one corner and the parasitics of the global routes.
+proc clock_cell_step {master direction ladders} {
+    if {![regexp {^([A-Za-z]+x[0-9a-z]+)(_.*)$} $master -> base suffix]} {
+        return ""
+    }
+    foreach ladder $ladders {
+        set index [lsearch -exact $ladder $base]
+        if {$index < 0} {
+            continue
+        }
+        set next [lindex $ladder [expr {$index + $direction}]]
+        if {$next eq "" || [expr {$index + $direction}] < 0} {
+            return ""
+        }
+        if {[llength [get_lib_cells -quiet */$next$suffix]]} {
+            return $next$suffix
+        }
+        return ""
+    }
+    return ""
+}
+
+proc clock_path_cells {pin} {
+    set cells {}
+    set iterm [sta::sta_to_db_pin $pin]
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        lappend cells $inst
+        set iterm $input
+    }
+    return $cells
+}
+
+# Clock pins below a clock cell, counted through the buffers and gates under it
+proc clock_sinks_below {inst} {
+    global clock_sinks_memo
+    set name [$inst getName]
+    if {[info exists clock_sinks_memo($name)]} {
+        return $clock_sinks_memo($name)
+    }
+    set count 0
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set below [$load getInst]
+            set pin [[$load getMTerm] getName]
+            if {($pin eq "A" || $pin eq "CLK") && [llength [clock_path_cells_below $below]]} {
+                incr count [clock_sinks_below $below]
+            } else {
+                incr count
+            }
+        }
+    }
+    set clock_sinks_memo($name) $count
+    return $count
+}
+
+# A buffer or clock gate passes the clock on; anything else is a sink
+proc clock_path_cells_below {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+        return [list $inst]
+    }
+    return {}
+}
+
+proc port_register_offsets {} {
+    set time_unit_ps [expr {[sta::unit_scale time] * 1e12}]
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {core_clk hclk core_rst_n hresetn test_mode scan_en}} {
+            lappend inputs $port
+        }
+    }
+    set port_registers [dict create]
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set end [get_property $path endpoint]
+        if {![get_property $end is_port]} {
+            dict set port_registers [get_full_name [get_cells -of_objects $end]] 1
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set start [get_property $path startpoint]
+        if {![get_property $start is_port]} {
+            dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+        }
+    }
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            continue
+        }
+        dict set arrivals [get_name [lindex $clocks 0]] [get_full_name $pin] \
+            [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 * $time_unit_ps}]
+    }
+    set offsets {}
+    dict for {clock times} $arrivals {
+        set values [dict values $times]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict for {pin time} $times {
+            set register [file dirname $pin]
+            if {[dict exists $port_registers $register] && ![string match *sync_stage* $register]} {
+                lappend offsets [list $pin $clock [expr {$time - $mean}] $mean]
+            }
+        }
+    }
+    return $offsets
+}
+
+proc pin_arrival_ps {pin} {
+    set pin [get_pins $pin]
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2
+        * [sta::unit_scale time] * 1e12}]
+}
+
+proc size_port_register_clocks {target_ps ladders max_steps max_sinks reestimate {passes 3}} {
+    global clock_sinks_memo
+    array unset clock_sinks_memo
+    set changed 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set resized [size_port_register_pass $target_ps $ladders $max_steps $max_sinks $reestimate]
+        incr changed $resized
+        if {$resized == 0} {
+            break
+        }
+    }
+    set widest 0.0
+    set widest_pin ""
+    foreach item [port_register_offsets] {
+        lassign $item pin clock offset mean
+        if {abs($offset) > abs($widest)} {
+            set widest $offset
+            set widest_pin $pin
+        }
+    }
+    puts [format "port register clocks: %d cells resized, widest now %+.1f ps at %s" $changed $widest $widest_pin]
+}
+
+# One pass over the port registers beyond the target; returns the number of cells resized
+proc size_port_register_pass {target_ps ladders max_steps max_sinks reestimate} {
+    set report {}
+    set changed 0
+    foreach item [port_register_offsets] {
+        lassign $item pin clock offset mean
+        if {abs($offset) > $target_ps} {
+            lappend report $item
+        }
+    }
+    puts [format "port register clocks: %d port registers beyond %.0f ps of their clock's mean" [llength $report] $target_ps]
+    foreach item [lsort -real -decreasing -index 2 [lmap item $report {lreplace $item 2 2 [expr {abs([lindex $item 2])}]}]] {
+        lassign $item pin clock size mean
+        set offset [expr {[pin_arrival_ps $pin] - $mean}]
+        set direction [expr {$offset > 0 ? 1 : -1}]
+        puts [format "port register clocks: %s (%s) %+.1f ps" $pin $clock $offset]
+        for {set step 0} {$step < $max_steps && abs($offset) > $target_ps} {incr step} {
+            set best {}
+            foreach inst [clock_path_cells [get_pins $pin]] {
+                if {[clock_sinks_below $inst] > $max_sinks} {
+                    break
+                }
+                set old [[$inst getMaster] getName]
+                set new [clock_cell_step $old $direction $ladders]
+                if {$new eq ""} {
+                    continue
+                }
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new] 0]
+                eval $reestimate
+                set trial [expr {[pin_arrival_ps $pin] - $mean}]
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$old] 0]
+                if {$best eq {} || abs($trial) < abs([lindex $best 0])} {
+                    set best [list $trial $inst $old $new]
+                }
+            }
+            eval $reestimate
+            if {$best eq {} || abs([lindex $best 0]) > abs($offset) - 0.5} {
+                puts "port register clocks:   no resize brings it nearer"
+                break
+            }
+            lassign $best trial inst old new
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new] 0]
+            eval $reestimate
+            set offset [expr {[pin_arrival_ps $pin] - $mean}]
+            puts [format "port register clocks:   %s %s to %s, %+.1f ps" [$inst getName] $old $new $offset]
+            incr changed
+        }
+    }
+    return $changed
+}

@@ -8,6 +8,13 @@ set port_register_skew_ps 30
 # routed wires.
 set port_register_balance_ps 20
 set port_register_buffer BUFx4_ASAP7_75t_L
+# After global routing, port registers more than this from their clock's mean at SS get
+# the clock cells above them resized (scripts/backend_timing.tcl), which leaves 10 ps of
+# the 30 ps plan to the routed wires. Each ladder lists the sizes a cell may step between.
+set port_register_target_ps 20
+set clock_size_ladders {{BUFx4 BUFx8 BUFx12 BUFx16f} {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}}
+set clock_size_steps 4
+set clock_size_max_sinks 256       ;# clock pins below a resized cell
 set clock_slew_limit_ps 60          ;# clock pins at typical
 
 # MACRO CLOCK PINS

@@ -60,10 +60,41 @@ if {$step eq "global"} {
     exit
 }
 
+# PORT REGISTER CLOCKS
+# One corner, the slow one that the port budgets are judged at, on the parasitics of the
+# global routes; resized cells are legalized and their nets routed again.
+if {$step eq "clock"} {
+    read_db $build_dir/5_1_grt.odb
+    if {![grt::have_routes]} {
+        error "5_1_grt.odb holds no global routes"
+    }
+    read_libraries $slow_corner
+    apply_dont_use
+    set_wire_parasitics
+    read_mode_constraints func global_route ""
+    global_route -start_incremental
+    size_port_register_clocks $port_register_target_ps $clock_size_ladders $clock_size_steps $clock_size_max_sinks \
+        {estimate_parasitics -global_routing}
+    # A register that now takes its clock earlier launches earlier too: hold at this corner
+    # is repaired here, the fast corner's in the ECO after routing.
+    report_worst_slack -min
+    repair_timing -hold -hold_margin [expr {$hold_margin_ps * 1e-12 / [sta::unit_scale time]}]
+    set_placement_padding -global -left $cell_padding -right $cell_padding
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file ${prefix}_congestion_clock.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    write_db $build_dir/5_1_clock.odb
+    exit
+}
+
 # DETAILED ROUTE
-read_db $build_dir/5_1_grt.odb
+read_db $build_dir/5_1_clock.odb
 if {![grt::have_routes]} {
-    error "5_1_grt.odb holds no global routes"
+    error "5_1_clock.odb holds no global routes"
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
