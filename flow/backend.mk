@@ -59,7 +59,8 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha $(LIB_COPIES)
 route: $(BUILD_DIR)/5_route.odb
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(call timed,global_route,5_1_grt,ROUTE_STEP=global $(BACKEND_OPENROAD) flow/lib/route.tcl)
-	$(call timed,clock_sizes,5_1_clock,ROUTE_STEP=clock $(BACKEND_OPENROAD) flow/lib/route.tcl)
+	$(call timed,clock_sizes,5_1_clock_sized,ROUTE_STEP=clock $(BACKEND_OPENROAD) flow/lib/route.tcl)
+	$(call timed,clock_hold,5_1_clock,ROUTE_STEP=clock_hold $(BACKEND_OPENROAD) flow/lib/route.tcl)
 	$(call timed,detail_route,5_2_route,ROUTE_STEP=detail $(BACKEND_OPENROAD) flow/lib/route.tcl)
 	$(call stage_reports,5_route,extracted)
 

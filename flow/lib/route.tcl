@@ -75,15 +75,39 @@ if {$step eq "clock"} {
     global_route -start_incremental
     size_port_register_clocks $port_register_target_ps $clock_size_ladders $clock_size_steps $clock_size_max_sinks \
         {estimate_parasitics -global_routing}
-    # A register that now takes its clock earlier launches earlier too: hold at this corner
-    # is repaired here, the fast corner's in the ECO after routing.
-    report_worst_slack -min
-    repair_timing -hold -hold_margin [expr {$hold_margin_ps * 1e-12 / [sta::unit_scale time]}]
     set_placement_padding -global -left $cell_padding -right $cell_padding
     detailed_placement
     check_placement -verbose
     global_connect
     global_route -end_incremental -congestion_report_file ${prefix}_congestion_clock.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    write_db $build_dir/5_1_clock_sized.odb
+    exit
+}
+
+# A register that now takes its clock earlier launches earlier too, so hold is repaired
+# again on the new routes, in a session of its own as the resizes leave the estimator
+# unable to repair (EST-0104), and with both corners as the global step repairs.
+if {$step eq "clock_hold"} {
+    read_db $build_dir/5_1_clock_sized.odb
+    if {![grt::have_routes]} {
+        error "5_1_clock_sized.odb holds no global routes"
+    }
+    read_corner_libraries
+    apply_dont_use
+    set_wire_parasitics
+    read_mode_constraints func global_route ""
+    report_worst_slack -max
+    report_worst_slack -min
+    global_route -start_incremental
+    repair_timing -hold -hold_margin [expr {$hold_margin_ps * 1e-12 / [sta::unit_scale time]}]
+    set_placement_padding -global -left $cell_padding -right $cell_padding
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file ${prefix}_congestion_clock_hold.rpt
     estimate_parasitics -global_routing
     report_worst_slack -max
     report_worst_slack -min
