@@ -5,15 +5,16 @@ gfpm,bench_early_idle_frames,0
 gfpm,bench_mbist_cycles,1284
 gfpm,bench_start_latency_cycles,9
 gfpm,bench_unfilled_words,0
-gfpm,cell_area_um2,7415.59
+gfpm,cell_area_um2,7416.18
 gfpm,core_area_um2,21265.8
 gfpm,die_area_um2,22581.5
 gfpm,excepted_endpoints,308
 gfpm,exceptions,14
-gfpm,hold_slack_ns,0.009447
+gfpm,hold_slack_ns,0.00785
 gfpm,max_delays_ns,2.889
 gfpm,period_ns,0.889
-gfpm,setup_slack_ns,0.011605
+gfpm,power_mw,225.705
+gfpm,setup_slack_ns,0.010288
 gfpm,synth_cells,43464
 gfpm,timed_endpoints,66951
-gfpm,wire_length_um,647453
+gfpm,wire_length_um,647351
