@@ -163,15 +163,15 @@ flat figures are taken without derates and uncertainty, as the models are writte
 fails if a view does not read, and ``make check-views-readback-bad`` shows it refusing an abstract
 without its ``VDD`` pin. Both run in ``make signoff``.
 
-On the views of route-3 we found:
+On the views of route-5 we found:
 
 * The abstract reads over the technology LEF alone. It has the 190.08 by 118.8 um outline, 651
   input and 186 output pins, which match the port bits of ``gfpm.v``, 17 ``VDD`` and 18 ``VSS``
   shapes on M9, and M1 to M9 and the threshold-voltage layers obstructed.
 * Setup and hold of the inputs match the flat timing exactly at every corner.
-* The latest clock-to-output is at most 0.8 ps shorter than flat.
+* The latest clock-to-output is at most 0.7 ps shorter than flat.
 * The earliest clock-to-output is the late one, as noted above. Flat, the earliest output comes
-  6.1 to 21.7 ps earlier at FF and 12.7 to 45.5 ps earlier at SS, ``ahb_readyout`` most.
+  6.0 to 21.0 ps earlier at FF and 12.6 to 44.2 ps earlier at SS, ``ahb_readyout`` most.
 * None of the compared paths passes a macro, so no figure rests on the typical SRAM views.
 
 .. list-table::
@@ -185,34 +185,34 @@ On the views of route-3 we found:
      - FF flat (ps)
    * - ``client_data[0]``
      - setup / hold
-     - -76.4 / 110.6
-     - -76.4 / 110.6
-     - -73.0 / 95.4
-     - -73.0 / 95.4
+     - -81.6 / 116.1
+     - -81.6 / 116.1
+     - -75.5 / 97.8
+     - -75.5 / 97.8
    * - ``ahb_addr[2]``
      - setup / hold
-     - 124.3 / 6.7
-     - 124.3 / 6.7
-     - 47.2 / 22.6
-     - 47.2 / 22.6
+     - 124.9 / 6.8
+     - 124.9 / 6.8
+     - 47.6 / 22.7
+     - 47.6 / 22.7
    * - ``odu_data[0]``
      - clock to output, max / min
-     - 363.8 / 363.1
-     - 364.3 / 350.2
-     - 210.4 / 209.6
-     - 210.9 / 203.5
+     - 363.7 / 363.1
+     - 364.3 / 350.3
+     - 210.2 / 209.4
+     - 210.7 / 203.3
    * - ``client_ready[0]``
      - clock to output, max / min
-     - 450.4 / 444.2
-     - 450.7 / 428.8
-     - 257.1 / 255.8
-     - 257.3 / 248.2
+     - 451.3 / 445.1
+     - 451.5 / 429.8
+     - 257.4 / 256.2
+     - 257.6 / 248.6
    * - ``ahb_readyout``
      - clock to output, max / min
-     - 322.8 / 309.0
-     - 323.6 / 263.5
-     - 173.7 / 169.6
-     - 174.4 / 147.9
+     - 321.6 / 307.8
+     - 322.3 / 263.6
+     - 173.2 / 169.1
+     - 173.9 / 148.1
 
 The tables of all ten ports at SS, TT and FF, with the flat figures under the block's own derates
 and uncertainty as well, are written to ``build/gfpm/views_check/``.

@@ -75,9 +75,9 @@ each running the height of the core.
 The parent lands its own M9 straps on the block's pins, or crosses them with its M8 or higher
 straps, at the same pitch and offset. The parent may route nothing over the block, since the
 abstract obstructs every layer. The block's own static drop from its M9 pins is
-1.64% on ``VDD`` and 1.79% on ``VSS`` by the project's probe of route-3 with the specification's
-macro power (sign-off did not measure it on route-3, see the README), and the parent's drop to
-those pins adds to it. With the 3% limit of the specification shared out between the levels, the
+1.638% on ``VDD`` and 1.788% on ``VSS`` (11.5 and 12.5 mV), as sign-off measures it with the
+specification's macro power and ideal supplies at those pins, and the parent's drop to those pins
+adds to it. With the 3% limit of the specification shared out between the levels, the
 parent's grid may drop about 1.2% of the supply to the block's pins.
 
 Clocks and resets
@@ -94,10 +94,10 @@ bridge data held stable.
      - Mean insertion delay, SS / TT / FF
      - Registers
    * - ``core_clk``
-     - 281.4 / 207.6 / 165.6 ps at the registers, 244.3 / 180.4 / 144.2 ps at the macros
+     - 280.8 / 207.1 / 165.2 ps at the registers, 242.9 / 179.3 / 143.2 ps at the macros
      - 8,658 registers and 24 macros
    * - ``hclk``
-     - 105.4 / 78.6 / 63.9 ps
+     - 105.3 / 78.6 / 63.8 ps
      - 93 registers
 
 The Liberty views carry these delays as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs

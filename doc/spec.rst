@@ -263,8 +263,9 @@ had no overflow.
 
 On the placement of the trial run, the probe (``make ir-probe``) reads 1.64% on VDD and 1.79% on
 VSS with the specification's macro power, and 2.82% on VDD when every macro draws the 6.2 mW that
-its Liberty view gives at the workload. On the final database of route-3 it reads 1.64% and 1.79%;
-sign-off did not judge that database's drop (``runs/route-3.rst``).
+its Liberty view gives at the workload. On the final database of route-5 sign-off
+reads 1.638% on VDD and 1.788% on VSS (``runs/route-5.rst``); the probe read 1.64% and 1.79% on
+route-3's.
 
 Macro read path
 ^^^^^^^^^^^^^^^
@@ -317,6 +318,8 @@ Size
      - 50,080
    * - Routed, with clock tree, hold and ECO buffers (route-3)
      - 48,918
+   * - Routed, with clock tree, hold and ECO buffers (route-5)
+     - 48,920
    * - Plan as placed, with clock tree and hold buffers
      - about 50,000
 

@@ -93,6 +93,25 @@ clocks.
      - 12,859 (60%)
      - 48,918
 
+   * - `route-4 <route-4.rst>`_
+     - GDS, views and sign-off by one ``make signoff`` (clock gate copies with escaped names)
+     - +9.3 / +9.3 (extracted, propagated clocks)
+     - 0 / 0
+     - met at SS and FF in every mode, worst +9.8
+     - global route 0
+     - 0 router, sign-off drc and lvs pass
+     - 12,859 (60%)
+     - 48,916
+   * - `route-5 <route-5.rst>`_
+     - GDS, views and sign-off by one ``make signoff`` (port register clocks resized on the global routes)
+     - +10.3 / +10.3 (extracted, propagated clocks)
+     - 0 / 0
+     - met at SS and FF in every mode, worst +7.9
+     - global route 0
+     - 0 router, sign-off drc and lvs pass
+     - 12,859 (60%)
+     - 48,920
+
 Area is that of the cells and macros as placed, with the utilization of the core in parentheses.
 Cells excludes taps, end caps and macros. The placement overflow is the global placer's final density
 overflow. The trial global route of place-2 and the flow's own checks are described in the records:
@@ -103,15 +122,21 @@ overflow. The trial global route of place-2 and the flow's own checks are descri
   outline, and place-3.
 * `first-route.rst <first-route.rst>`_: a first clock tree and detailed route of place-2, made to
   learn the back end while the RTL changed.
-* ``signoff.csv``: the main figures of route-3's sign-off run, written by
+* ``signoff.csv``: the main figures of route-5's sign-off run, written by
   ``signoff run signoff/gfpm.toml --record``.
 * `route-2.rst <route-2.rst>`_: the congestion of place-3 and its fix, and the frozen RTL from
   placement through the clock tree, routing and two ECO passes to GDS, with the sign-off run.
 * `route-3.rst <route-3.rst>`_: the static drop of route-2 read layer by layer and the grid that
   followed, clock gates copied by region, chains reordered along the clock tree, hold buffers by
   class, and one ``make signoff`` from an empty build folder.
+* `route-4.rst <route-4.rst>`_: route-3's flow with the clock gate copies named with escaped
+  brackets, which closed the parasitics, power and drop checks (SIGNOFF PASS) but left one port
+  register 39.0 ps late.
+* `route-5.rst <route-5.rst>`_: why the tree stage's estimate missed the routed clock arrivals, the
+  resize of the clock cells above port registers on the global routes, and the closure run: one
+  ``make signoff`` from an empty build folder with SIGNOFF PASS, whose last own checks were cut off.
 * `flow-checks.rst <flow-checks.rst>`_: the checks that CI runs on the placed design, each seen to
   fail on a damaged input, and the clock gates that the flow's timer cannot pass in ``bist``.
 
-The routed layout of route-3 is in ``6_final.png`` and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
+The routed layout of route-5 is in ``6_final.png`` and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
 SLVT red), macros grey, M9 supply straps yellow.
