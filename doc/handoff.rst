@@ -30,8 +30,11 @@ Files
      - Parasitics extracted from the routed wires
      - ``flow/lib/finish.tcl``, copied
    * - ``gfpm_SS.lib``, ``gfpm_FF.lib``, ``gfpm_TT.lib``
-     - Timing models of the ``func`` mode, one for each corner
+     - Timing models of the ``func`` mode, one for each corner, for late paths (``read_liberty -max``)
      - ``write_timing_model``
+   * - ``gfpm_SS_early.lib``, ``gfpm_FF_early.lib``, ``gfpm_TT_early.lib``
+     - The same models with the earliest clock-to-output, for early paths (``read_liberty -min``)
+     - ``flow/lib/views.tcl`` from the model and the flat timing
    * - ``gfpm_func.sdc``, ``gfpm_shift.sdc``, ``gfpm_bist.sdc``
      - Constraints of each mode as the timer resolved them on the final database
      - ``write_sdc``
@@ -48,7 +51,7 @@ How they are built
 
 ``make views`` first builds the GDS, and with it the final database, if either is out of date.
 The views are then written in seven OpenROAD sessions, four at a time with one thread each: one
-for each Liberty corner, one for each mode's SDC, and one for the abstract and the netlist. Every
+for each Liberty corner (the model and its early view), one for each mode's SDC, and one for the abstract and the netlist. Every
 timing session reads the database, the kit's Liberty for its own corner only, ``6_final.spef``,
 and the constraints through the procedures of ``scripts/backend_timing.tcl``, with the clocks
 propagated, as the flow's reports do. Last, ``scripts/test_description.py`` reads the database and
@@ -84,8 +87,15 @@ Liberty views
 * The ``core_clk`` and ``hclk`` pins carry the block's clock insertion delay as
   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the parent's clock tree must
   balance against.
-* ``write_timing_model`` gives each output the late clock-to-output as its earliest too, so a
-  parent's hold check on the block's outputs is optimistic by the difference in the table below.
+* ``write_timing_model`` gives each output only its latest clock-to-output. A parent that timed
+  its hold with it would take the block's outputs up to 75.8 ps (SS) later than they come
+  (``ahb_resp``). So each corner also has an early view, written in the same session: a copy of
+  the model whose clock-to-output tables, rise and fall apart, are moved by the difference between
+  the earliest and the latest arrival at that output, taken from the block's own timing without
+  derates, as the model is. The parent reads ``gfpm_<corner>.lib`` with ``read_liberty -max`` and
+  ``gfpm_<corner>_early.lib`` with ``read_liberty -min``. The input checks and the clock tree arcs
+  are the same in both; the hold times of the inputs are the largest over their paths, as the
+  model writes them, which is the safe side for the parent.
 
 Parasitics
 ----------
@@ -157,21 +167,28 @@ compares the Liberty arcs of ten ports with the block's flat timing. One OpenROA
 kit's technology LEF and ``gfpm.lef``. For each corner an OpenSTA session reads ``gfpm_<corner>.lib``
 under a parent netlist that wires every port of ``gfpm.v`` to a port of its own, with propagated
 clocks of 0.889 and 2.0 ns, and an OpenROAD session times the final database with ``gfpm.spef`` and
-the constraints of the Liberty views. Both give the setup and hold of an input and the
-clock-to-output of an output against the edge at the clock pin, at the same output load, and the
-flat figures are taken without derates and uncertainty, as the models are written. The target
-fails if a view does not read, and ``make check-views-readback-bad`` shows it refusing an abstract
-without its ``VDD`` pin. Both run in ``make signoff``.
+the constraints of the Liberty views. The parent session reads ``gfpm_<corner>.lib`` as its late
+and ``gfpm_<corner>_early.lib`` as its early library. Both give the setup and hold of an input and
+the clock-to-output of an output against the edge at the clock pin, at the same output load, and
+the flat figures are taken without derates and uncertainty, as the models are written. The target
+fails if a view does not read, or if a view is optimistic against the flat timing by more than
+2 ps (a later earliest output, an earlier latest output, or a smaller setup or hold time), a
+quarter of the 8 ps of hold uncertainty that the constraints give each clock.
+``make check-views-readback-bad`` shows it refusing an abstract without its ``VDD`` pin, and SS
+views whose early view is the late model as ``write_timing_model`` writes it (refused for
+``client_ready[0]``, ``odu_data[0]`` and the other outputs, the earliest output 12.8 ps and more
+optimistic). Both run in ``make signoff``.
 
-On the views of route-5 we found:
+The views were read back on route-6's final database, with the early views written by
+``flow/lib/views.tcl`` as it now stands (``runs/route-6.rst``):
 
 * The abstract reads over the technology LEF alone. It has the 190.08 by 118.8 um outline, 651
   input and 186 output pins, which match the port bits of ``gfpm.v``, 17 ``VDD`` and 18 ``VSS``
   shapes on M9, and M1 to M9 and the threshold-voltage layers obstructed.
 * Setup and hold of the inputs match the flat timing exactly at every corner.
-* The latest clock-to-output is at most 0.7 ps shorter than flat.
-* The earliest clock-to-output is the late one, as noted above. Flat, the earliest output comes
-  6.0 to 21.0 ps earlier at FF and 12.6 to 44.2 ps earlier at SS, ``ahb_readyout`` most.
+* The latest clock-to-output is at most 0.7 ps shorter than flat, and the earliest, read from
+  the early view, at most 0.7 ps shorter too, which is the safe side for hold. With the late
+  model alone the earliest output of ``ahb_readyout`` would read 44.2 ps late at SS.
 * None of the compared paths passes a macro, so no figure rests on the typical SRAM views.
 
 .. list-table::
@@ -197,21 +214,21 @@ On the views of route-5 we found:
      - 47.6 / 22.7
    * - ``odu_data[0]``
      - clock to output, max / min
-     - 363.7 / 363.1
+     - 363.7 / 349.7
      - 364.3 / 350.3
-     - 210.2 / 209.4
+     - 210.2 / 202.7
      - 210.7 / 203.3
    * - ``client_ready[0]``
      - clock to output, max / min
-     - 451.3 / 445.1
+     - 451.3 / 429.5
      - 451.5 / 429.8
-     - 257.4 / 256.2
+     - 257.4 / 248.3
      - 257.6 / 248.6
    * - ``ahb_readyout``
      - clock to output, max / min
-     - 321.6 / 307.8
+     - 321.6 / 262.9
      - 322.3 / 263.6
-     - 173.2 / 169.1
+     - 173.2 / 147.4
      - 173.9 / 148.1
 
 The tables of all ten ports at SS, TT and FF, with the flat figures under the block's own derates

@@ -198,8 +198,10 @@ Caveats
   derate. Every figure on a path through a macro is an estimate.
 * The kit's extraction rules hold one process model, so the SPEF has a single corner and serves
   SS, TT and FF alike.
-* The Liberty views give the late clock-to-output as the earliest too, so a parent's hold check
-  on the block's outputs is optimistic by up to 21.7 ps at FF and 45.5 ps at SS (``ahb_readyout``). Hold at a receiver of these outputs
-  is timed flat with ``gfpm.v`` and ``gfpm.spef``, or with that margin.
+* Each corner has two Liberty views: ``gfpm_<corner>.lib`` for late paths and
+  ``gfpm_<corner>_early.lib``, with the earliest clock-to-output of each output, for early paths
+  (``read_liberty -max`` and ``-min``). Read with the late view alone, a parent's hold check on the
+  block's outputs is optimistic by up to 75.8 ps at SS. Read together, they were within 0.7 ps of
+  the block's flat timing on the compared ports (``doc/handoff.rst``).
 * The specification's macro power (3.0 and 1.0 mW) sets the grid. The macros' Liberty views give
   about 6.2 mW each at the workload, which the power figure of the sign-off run includes.

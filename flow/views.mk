@@ -15,7 +15,7 @@ VIEWS_GDS := $(BUILD_DIR)/6_final.gds
 endif
 VIEWS_SPEF := $(if $(filter extracted,$(VIEWS_PARASITICS)),$(BUILD_DIR)/$(VIEWS_SOURCE).spef)
 
-VIEWS_FILES := $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(addprefix $(DESIGN)_,$(addsuffix .lib,$(VIEWS_CORNERS))) \
+VIEWS_FILES := $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(addprefix $(DESIGN)_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(addprefix $(DESIGN)_,$(addsuffix _early.lib,$(VIEWS_CORNERS))) \
 	$(addprefix $(DESIGN)_,$(addsuffix .sdc,$(VIEWS_MODES))) $(DESIGN)_test_pins.txt $(DESIGN)_memory_map.txt \
 	$(if $(VIEWS_GDS),$(DESIGN).gds)
 
@@ -88,7 +88,7 @@ VIEWS_CHECK_DIR ?= $(BUILD_DIR)/views_check
 VIEWS_CHECK_PARALLEL := 2
 VIEWS_CHECK_STA := nice sta -no_splash -no_init -threads 1 -exit
 VIEWS_CHECK_ENV := VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE)
-VIEWS_READ := $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(addprefix $(DESIGN)_,$(addsuffix .lib,$(VIEWS_CORNERS)))
+VIEWS_READ := $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(addprefix $(DESIGN)_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(addprefix $(DESIGN)_,$(addsuffix _early.lib,$(VIEWS_CORNERS)))
 
 # One Liberty and one flat session a corner, two corners at a time
 VIEWS_CHECK_RUN := printf '%s\n' $(VIEWS_CORNERS) | xargs -P $(VIEWS_CHECK_PARALLEL) -L 1 sh -c \
@@ -115,8 +115,9 @@ check-views:
 	@$(VIEWS_CHECK_RUN)
 	@for corner in $(VIEWS_CORNERS); do echo; cat $(VIEWS_CHECK_DIR)/table_$$corner.rst; done
 
-# BAD INPUT
-# The abstract without its VDD pin, which the read-back must refuse
+# BAD INPUTS
+# The abstract without its VDD pin, and the SS view read as its own early view (as the
+# timing model writes it), which the read-back must refuse
 check-views-readback-bad:
 	@mkdir -p $(VIEWS_CHECK_DIR)/cases
 	@awk '/^  PIN VDD$$/ {skip = 1} !skip {print} /^  END VDD$$/ {skip = 0}' $(VIEWS_DIR)/$(DESIGN).lef \
@@ -128,3 +129,21 @@ check-views-readback-bad:
 	@grep -Eq '^read views: .*no_vdd.lef has no VDD pin on M9' $(VIEWS_CHECK_DIR)/cases/no_vdd.log \
 		|| { tail -n 5 $(VIEWS_CHECK_DIR)/cases/no_vdd.log; echo "no_vdd FAIL: not refused for the missing VDD pin"; exit 1; }
 	@echo "no_vdd PASS: $$(grep -m1 '^read views' $(VIEWS_CHECK_DIR)/cases/no_vdd.log)"
+	@rm -rf $(VIEWS_CHECK_DIR)/cases/late_views $(VIEWS_CHECK_DIR)/cases/late_check
+	@mkdir -p $(VIEWS_CHECK_DIR)/cases/late_views $(VIEWS_CHECK_DIR)/cases/late_check
+	@for file in $(VIEWS_READ); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_CHECK_DIR)/cases/late_views/$$file; done
+	@cp $(VIEWS_CHECK_DIR)/parent.v $(VIEWS_CHECK_DIR)/cases/late_check/
+	@cp -r $(VIEWS_CHECK_DIR)/constraints $(VIEWS_CHECK_DIR)/cases/late_check/
+	@rm $(VIEWS_CHECK_DIR)/cases/late_views/$(DESIGN)_SS_early.lib
+	@sed 's/^library ($(DESIGN)_SS)/library ($(DESIGN)_SS_early)/' $(VIEWS_DIR)/$(DESIGN)_SS.lib \
+		> $(VIEWS_CHECK_DIR)/cases/late_views/$(DESIGN)_SS_early.lib
+	@grep -q '^library ($(DESIGN)_SS_early)' $(VIEWS_CHECK_DIR)/cases/late_views/$(DESIGN)_SS_early.lib \
+		|| { echo "late_as_early FAIL: the case has no renamed library"; exit 1; }
+	@if { export VIEWS_DIR=$(VIEWS_CHECK_DIR)/cases/late_views VIEWS_SOURCE=$(VIEWS_SOURCE) \
+		VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)/cases/late_check CORNER=SS; \
+		READ_STEP=liberty $(VIEWS_CHECK_STA) scripts/read_views.tcl \
+		&& READ_STEP=flat $(VIEWS_OPENROAD) scripts/read_views.tcl; } > $(VIEWS_CHECK_DIR)/cases/late_as_early.log 2>&1; then \
+		tail -n 5 $(VIEWS_CHECK_DIR)/cases/late_as_early.log; echo "late_as_early FAIL: the late view was taken as the early one"; exit 1; fi
+	@grep -Eq '^read views: SS views optimistic by more than .* clock to output min' $(VIEWS_CHECK_DIR)/cases/late_as_early.log \
+		|| { tail -n 5 $(VIEWS_CHECK_DIR)/cases/late_as_early.log; echo "late_as_early FAIL: not refused for an optimistic earliest output"; exit 1; }
+	@echo "late_as_early PASS: $$(grep -m1 '^read views' $(VIEWS_CHECK_DIR)/cases/late_as_early.log | cut -c1-160)"

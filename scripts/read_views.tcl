@@ -183,11 +183,16 @@ set corner $::env(CORNER)
 
 # LIBERTY MODEL IN A PARENT
 # The parent's clocks are propagated. With ideal clocks the timer would take the block's
-# clock tree delay out of its arcs.
+# clock tree delay out of its arcs. The written view serves the late paths and the early
+# view the early ones, so the earliest clock-to-output comes from the early view.
 if {$step eq "liberty"} {
     set library $views_dir/${top_module}_$corner.lib
-    if {[catch {read_liberty $library} message]} {
+    set early $views_dir/${top_module}_${corner}_early.lib
+    if {[catch {read_liberty -max $library} message]} {
         fail "$library does not read: $message"
+    }
+    if {[catch {read_liberty -min $early} message]} {
+        fail "$early does not read: $message"
     }
     read_verilog $check_dir/parent.v
     link_design parent
@@ -249,6 +254,12 @@ if {$step eq "flat"} {
     write_rows $check_dir/flat_$corner.txt $rows
 
     # TABLE
+    # A view read as the parent reads it may be optimistic against the flat timing of the
+    # same database and parasitics by at most 2 ps, a quarter of the 8 ps of hold
+    # uncertainty that the constraints give each clock, for the interpolation in the
+    # view's load tables.
+    set optimism_limit_ps 2.0
+    set optimistic {}
     set liberty [read_rows $check_dir/liberty_$corner.txt]
     set lines {}
     foreach model $liberty flat $rows full $with_ocv {
@@ -257,6 +268,11 @@ if {$step eq "flat"} {
             fail "liberty_$corner.txt does not list $port $clock $kind"
         }
         set difference [format %.1f [expr {[lindex $model 3] - $value}]]
+        # Optimistic: a later earliest output, an earlier latest output, a smaller setup or hold time
+        set optimism [expr {$kind eq "clock to output min" ? $difference : -$difference}]
+        if {$optimism > $optimism_limit_ps} {
+            lappend optimistic "$port $kind [format %.1f $optimism] ps"
+        }
         lappend lines [list $port $clock $kind [lindex $model 3] $value $difference [lindex $full 3] \
             [expr {$macro eq "yes" ? "estimate" : ""}]]
     }
@@ -280,6 +296,9 @@ if {$step eq "flat"} {
     }
     puts $stream $rule
     close $stream
+    if {[llength $optimistic] > 0} {
+        fail "$corner views optimistic by more than $optimism_limit_ps ps: [join $optimistic {, }]"
+    }
     exit
 }
 

@@ -73,7 +73,8 @@ Closed:
 - The mutant `u_ahb.handshake_settled` stuck at 1 is caught by the bench. The surviving one, client
   4's BIST done flag raised early, is proved not to change the register side
   (`make prove-mbist-done`).
-- The views are written one corner a session and read back as a parent reads them
+- The views are written one corner a session, each Liberty model with an early view that carries
+  the earliest clock-to-output for the parent's hold, and read back as a parent reads them
   (`make check-views`, `doc/handoff.rst`).
 
 Open, and weaknesses found:
@@ -86,8 +87,6 @@ Open, and weaknesses found:
   differ; a delay at `hclk`'s root was not tried.
 - One mutant of the CI draw survives, client 4's BIST done flag raised early. It is proved not to
   change the register side (`make prove-mbist-done`), but sign-off's own proof does not finish.
-- The Liberty views give the late clock-to-output as the earliest, so a parent's hold on the
-  block's outputs is optimistic by up to 44.2 ps at SS (`doc/handoff.rst`).
 - The SRAM macros have typical views only, so every figure through a macro (macro paths, power of
   the macros) is an estimate, and the kit's extraction has one corner.
 
@@ -111,7 +110,7 @@ proof), Python 3.11 and GNU make, and the ASAP7 platform of OpenROAD-flow-script
 | `make own-checks` | SLVT share, macro paths, clocks, scan shift and four-state simulation |
 | `make gds views` | The back end to GDS, then the hand-off views in `build/gfpm/views/` |
 | `make signoff` | GDS and views, then the whole `signoff` run (recorded), the project's own checks with their bad inputs, the read-back of the views and the mutant proof |
-| `make check-views` | Reads the views back as a parent would and sets ten ports' Liberty arcs against the flat timing |
+| `make check-views` | Reads the views back as a parent would, sets ten ports' Liberty arcs against the flat timing, and fails where a view is optimistic by more than 2 ps |
 | `make prove-mbist-done` | Proves that client 4's early BIST done flag leaves the register side unchanged, and refutes a bad case |
 | `make ir-probe` | Static drop of one rail on a stage (`IR_STAGE`, `IR_NET`), for judging a grid before routing |
 | `make hold-classes` | The hold buffers of a stage by class |
