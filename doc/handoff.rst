@@ -175,9 +175,8 @@ fails if a view does not read, or if a view is optimistic against the flat timin
 2 ps (a later earliest output, an earlier latest output, or a smaller setup or hold time), a
 quarter of the 8 ps of hold uncertainty that the constraints give each clock.
 ``make check-views-readback-bad`` shows it refusing an abstract without its ``VDD`` pin, and SS
-views whose early view is the late model as ``write_timing_model`` writes it (refused for
-``client_ready[0]``, ``odu_data[0]`` and the other outputs, the earliest output 12.8 ps and more
-optimistic). Both run in ``make signoff``.
+views whose early view is the late model as ``write_timing_model`` writes it (refused at all five
+compared outputs, whose earliest output that pair gives 12.6 to 44.2 ps late). Both run in ``make signoff``.
 
 The views were read back on route-6's final database, with the early views written by
 ``flow/lib/views.tcl`` as it now stands (``runs/route-6.rst``):

@@ -111,6 +111,15 @@ clocks.
      - 0 router, sign-off drc and lvs pass
      - 12,859 (60%)
      - 48,920
+   * - `route-6 <route-6.rst>`_
+     - GDS, views and sign-off by one ``make signoff`` from a clean clone (route-5's flow, repeated), release run
+     - +10.3 / +10.3 (extracted, propagated clocks)
+     - 0 / 0
+     - met at SS and FF in every mode, worst +7.9
+     - global route 0
+     - 0 router, sign-off drc and lvs pass
+     - 12,859 (60%)
+     - 48,920
 
 Area is that of the cells and macros as placed, with the utilization of the core in parentheses.
 Cells excludes taps, end caps and macros. The placement overflow is the global placer's final density
@@ -123,7 +132,7 @@ overflow. The trial global route of place-2 and the flow's own checks are descri
 * `first-route.rst <first-route.rst>`_: a first clock tree and detailed route of place-2, made to
   learn the back end while the RTL changed.
 * ``signoff.csv``: the main figures of route-5's sign-off run, written by
-  ``signoff run signoff/gfpm.toml --record``.
+  ``signoff run signoff/gfpm.toml --record``; route-6's run wrote them again unchanged.
 * `route-2.rst <route-2.rst>`_: the congestion of place-3 and its fix, and the frozen RTL from
   placement through the clock tree, routing and two ECO passes to GDS, with the sign-off run.
 * `route-3.rst <route-3.rst>`_: the static drop of route-2 read layer by layer and the grid that
@@ -135,8 +144,11 @@ overflow. The trial global route of place-2 and the flow's own checks are descri
 * `route-5.rst <route-5.rst>`_: why the tree stage's estimate missed the routed clock arrivals, the
   resize of the clock cells above port registers on the global routes, and the closure run: one
   ``make signoff`` from an empty build folder with SIGNOFF PASS, whose last own checks were cut off.
+* `route-6.rst <route-6.rst>`_: route-5's flow repeated by one ``make signoff`` from a clean clone,
+  figure for figure, with SIGNOFF PASS and every own check passing; the views written again with
+  the early Liberty views; the release run (SIGNOFF PASS).
 * `flow-checks.rst <flow-checks.rst>`_: the checks that CI runs on the placed design, each seen to
   fail on a damaged input, and the clock gates that the flow's timer cannot pass in ``bist``.
 
-The routed layout of route-5 is in ``6_final.png`` and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
+The routed layout of route-6 (the same as route-5's) is in ``6_final.png`` and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
 SLVT red), macros grey, M9 supply straps yellow.

@@ -7,7 +7,7 @@ lays GFP-F headers, frames and idle frames into 128-bit words for the framer, sc
 (ITU-T G.7041). The block is built flat in ASAP7 at 1.125 GHz with 24 SRAM macros, March C- memory
 BIST on every macro and 16 scan chains.
 
-![Routed layout of route-5](runs/6_final.png)
+![Routed layout of route-6](runs/6_final.png)
 
 The documents are in `doc/`: the specification with floorplan, power grid and clocking
 (`spec.rst`), the ports and registers (`interface.rst`), the review table (`design_review.rst`),
@@ -19,33 +19,37 @@ The RTL is frozen at commit 0f214dd, with the outline that 53% utilization of th
 cells and macros gives at 1.6:1: die 190.08 by 118.8 um, core 185.76 by 114.48 um. From here on an
 RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Release 1.0 is not yet made. A first release run on route-5's database failed only its `record`
-item, because `runs/signoff.csv` then held route-3's figures; a second was cut off by a machine
-stop, as were route-5's last own checks (`runs/route-5.rst`).
+**Release 1.0** is the commit tagged `v1.0`, built from route-6's database: one `make signoff`
+from a clean clone of commit f2cd320 with an empty build folder gave `SIGNOFF PASS gfpm: 27 passed`
+and every own check passing, and `signoff run signoff/gfpm.toml --release` on that database gave
+`SIGNOFF PASS gfpm: 29 passed`, with nothing pending (`runs/route-6.rst`). The hand-off views of
+the release, with the early Liberty views, were written again from commit 9ef3f31 on the same
+database.
 
 ## Targets and results
 
-Figures come from route-5 (`runs/route-5.rst`): one `make signoff` on a clean clone of commit
-a8fde2f with an empty build folder, and from the sign-off run that it recorded in
-`runs/signoff.csv`. Figures that rest on the macros' typical-only views are estimates.
+Figures come from route-6 (`runs/route-6.rst`): one `make signoff` on a clean clone of commit
+f2cd320 with an empty build folder, and from the sign-off run that it recorded in
+`runs/signoff.csv`. Route-6 repeated route-5 (commit a8fde2f, same flow) figure for figure. Figures
+that rest on the macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 0.889 ns at SS, setup in func, shift, bist | met in every mode, worst +10.3 ps | `signoff` slack, route-5 |
-| Hold at SS and FF | no violation | met in every mode, worst +7.9 ps | `signoff` slack, route-5 |
-| Macro paths | 50 ps setup slack at SS | 63 ps worst (g_client[0] high buffer, out), estimate | `make check-macro-paths`, route-5 |
-| SLVT share | at most 28% | 3.75% (1,834 of 48,920 cells) | `make check-slvt`, route-5 |
-| Throughput | every enabled word filled at 100 Gb/s | 100,012 Mb/s accepted, 0 unfilled words, 0 early idle frames, on RTL and on both netlists | bench `+test=workload`, `signoff` bench and gatesim, route-5 |
-| Start latency | at most 12 cycles | 9 cycles | bench `+test=start_latency`, route-5 |
-| BIST | March C- on 24 macros within 10,000 cycles | 1,284 cycles; a planted fault is reported on its own macro only, on RTL and netlists | bench `+test=mbist`, `+test=mbist_fault`, route-5 |
-| Scan | 16 chains within 5% | 16 chains of 546 flops; all shift exactly in the final netlist | `make check-scan`, route-5 |
-| Utilization | 53% at RTL freeze | 52.7% of the core at synthesized area, 60.5% routed | `doc/spec.rst`, route-5 |
-| Port registers | within 30 ps of their mean arrival | 22.8 ps at SS, 16.8 ps at FF | `make check-clocks`, route-5 |
-| IR drop | at most 3% per rail | 1.638% on VDD, 1.788% on VSS | `signoff` ir, route-5 |
-| Power | no limit | 225.7 mW on the workload at TT, 204.4 mW of it the macros by their typical views (estimate) | `signoff` power, route-5 |
-| Clock slew | at most 60 ps at TT | 40.5 ps | flow report, route-5 |
-| Size | about 50,000 cells as placed | 43,464 at synthesis, 48,920 routed | route-5 |
-| Outline | die at most 22,582 um2 | 190.08 by 118.8 um, 22,582 um2 | `signoff` goals, route-5 |
+| Core clock | 0.889 ns at SS, setup in func, shift, bist | met in every mode, worst +10.3 ps | `signoff` slack, route-6 |
+| Hold at SS and FF | no violation | met in every mode, worst +7.9 ps | `signoff` slack, route-6 |
+| Macro paths | 50 ps setup slack at SS | 63 ps worst (g_client[0] high buffer, out), estimate | `make check-macro-paths`, route-6 |
+| SLVT share | at most 28% | 3.75% (1,834 of 48,920 cells) | `make check-slvt`, route-6 |
+| Throughput | every enabled word filled at 100 Gb/s | 100,012 Mb/s accepted, 0 unfilled words, 0 early idle frames, on RTL and on both netlists | bench `+test=workload`, `signoff` bench and gatesim, route-6 |
+| Start latency | at most 12 cycles | 9 cycles | bench `+test=start_latency`, route-6 |
+| BIST | March C- on 24 macros within 10,000 cycles | 1,284 cycles; a planted fault is reported on its own macro only, on RTL and netlists | bench `+test=mbist`, `+test=mbist_fault`, route-6 |
+| Scan | 16 chains within 5% | 16 chains of 546 flops; all shift exactly in the final netlist | `make check-scan`, route-6 |
+| Utilization | 53% at RTL freeze | 52.7% of the core at synthesized area, 60.5% routed | `doc/spec.rst`, route-6 |
+| Port registers | within 30 ps of their mean arrival | 22.8 ps at SS, 16.8 ps at FF | `make check-clocks`, route-6 |
+| IR drop | at most 3% per rail | 1.638% on VDD, 1.788% on VSS | `signoff` ir, route-6 |
+| Power | no limit | 225.7 mW on the workload at TT, 204.4 mW of it the macros by their typical views (estimate) | `signoff` power, route-6 |
+| Clock slew | at most 60 ps at TT | 40.5 ps | flow report, route-6 |
+| Size | about 50,000 cells as placed | 43,464 at synthesis, 48,920 routed | route-6 |
+| Outline | die at most 22,582 um2 | 190.08 by 118.8 um, 22,582 um2 | `signoff` goals, route-6 |
 
 ## Status
 
@@ -55,33 +59,36 @@ Closed:
 - Python reference model with 36 tests (`make model`).
 - Constraints of the three modes, sign-off configuration, flow from synthesis to GDS and hand-off
   views, scan stitching by location and reordering along the clock tree, and the CI checks of
-  floorplan and scan targets. CI takes about 15 minutes.
-- Route-5, one `make signoff` from an empty build folder: `SIGNOFF PASS gfpm: 28 passed`. Setup and hold are
+  floorplan and scan targets. CI passed in 596 s on commit b816cad on a new machine, niced beside
+  route-6's flow (`.ci/run` with an empty HOME).
+- Route-6, one `make signoff` from a clean clone with an empty build folder: `SIGNOFF PASS gfpm: 27
+  passed`, and the release run on its database `SIGNOFF PASS gfpm: 29 passed`. Setup and hold are
   met in func, bist and shift at SS and FF on the extracted database, with no router violation,
-  clock slew within 60 ps at TT, drc and lvs clean, and every net with its parasitics. Of the
-  project's own checks, the SLVT share, the macro paths and the clocks at SS and FF pass on
-  route-5; its scan shift, four-state simulation, bad inputs, views' read-back and mutant proof
-  were cut off by a machine stop and are open until a repeated run ends.
+  clock slew within 60 ps at TT, drc and lvs clean, and every net with its parasitics. The
+  project's own checks (SLVT share, macro paths, clocks at SS and FF, scan shift, four-state
+  simulation), their bad inputs, the views' read-back and the mutant proof pass. The flow took
+  1 h 51 min to the views and the whole target 2 h 40 min.
 - Static drop: a grid over each macro, and M8 and M9 for power only (`doc/spec.rst`). Sign-off reads
   1.638% on VDD and 1.788% on VSS (route-2: 5.61% and 5.49%).
 - Port registers: clock gates are copied by region before the tree, early port registers get a
   leaf buffer at the tree stage, and after global routing the clock cells above port registers
   far from the mean are resized, since the global routes foretell the routed clock arrivals. The
   widest is 22.8 ps from the mean at SS (route-3: 39.3 ps), in the third attempt.
-- Hold buffers by class (`make hold-classes`): 3,938 in route-2, 2,676 in route-5, most of the fall
+- Hold buffers by class (`make hold-classes`): 3,938 in route-2, 2,676 in route-5 and again in route-6, most of the fall
   from reordering the chains along the clock leaves.
 - The mutant `u_ahb.handshake_settled` stuck at 1 is caught by the bench. The surviving one, client
   4's BIST done flag raised early, is proved not to change the register side
   (`make prove-mbist-done`).
 - The views are written one corner a session, each Liberty model with an early view that carries
   the earliest clock-to-output for the parent's hold, and read back as a parent reads them
-  (`make check-views`, `doc/handoff.rst`).
+  (`make check-views`, `doc/handoff.rst`). The read-back fails on a view optimistic by more than
+  2 ps against the flat timing.
 
 Open, and weaknesses found:
 - The ECO route of route-3 and route-4 stopped once on a pin without access point (DRT-1231 on
   `g_client[1].bist_address[1]$_DFF_P_/SE`, a net that the ECO did not touch) and was restarted
-  with that net routed again. Route-5's did not stop. The cause was not found, and the restart
-  stays in the script with its reason.
+  with that net routed again. Route-5's and route-6's did not stop. The cause was not found, and
+  the restart stays in the script with its reason.
 - Hold buffers: 770 sit on input-port paths (inputs take a minimum delay of 0 from the mean clock
   arrival), and shift capture from `hclk` to `core_clk` needs the 175 ps by which the trees
   differ; a delay at `hclk`'s root was not tried.
