@@ -113,7 +113,10 @@ Release run
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS gfpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every figure of ``signoff.csv`` lay within its bar, and nothing was pending. A first release run on
+Every figure of ``signoff.csv`` lay within its bar, and nothing was pending. The release run was
+repeated on the same database from a clone of commit d5ee2a4, which records route-6 and is tagged
+``v1.0``; it ran from 15:56 to 16:18 UTC, alone on the machine, and gave the same verdict,
+``SIGNOFF PASS gfpm: 29 passed``, with ``lock`` 2 of 2 and ``record`` 21 of 21. A first release run on
 route-5's database had failed only ``record``, when ``signoff.csv`` still held route-3's figures
 (``route-5.rst``).
 
