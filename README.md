@@ -59,8 +59,8 @@ Closed:
 - Python reference model with 36 tests (`make model`).
 - Constraints of the three modes, sign-off configuration, flow from synthesis to GDS and hand-off
   views, scan stitching by location and reordering along the clock tree, and the CI checks of
-  floorplan and scan targets. CI passed in 596 s on commit b816cad on a new machine, niced beside
-  route-6's flow (`.ci/run` with an empty HOME).
+  floorplan and scan targets. CI (`.ci/run` with an empty HOME) passed in 581 s on commit c4abc31,
+  alone on the machine, and in 596 s on commit b816cad beside route-6's flow.
 - Route-6, one `make signoff` from a clean clone with an empty build folder: `SIGNOFF PASS gfpm: 27
   passed`, and the release run on its database `SIGNOFF PASS gfpm: 29 passed`. Setup and hold are
   met in func, bist and shift at SS and FF on the extracted database, with no router violation,
