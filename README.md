@@ -19,12 +19,14 @@ The RTL is frozen at commit 0f214dd, with the outline that 53% utilization of th
 cells and macros gives at 1.6:1: die 190.08 by 118.8 um, core 185.76 by 114.48 um. From here on an
 RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-**Release 1.0** is the commit tagged `v1.0`, built from route-6's database: one `make signoff`
-from a clean clone of commit f2cd320 with an empty build folder gave `SIGNOFF PASS gfpm: 27 passed`
-and every own check passing, and `signoff run signoff/gfpm.toml --release` on that database gave
-`SIGNOFF PASS gfpm: 29 passed`, with nothing pending (`runs/route-6.rst`). The hand-off views of
-the release, with the early Liberty views, were written again from commit 9ef3f31 on the same
-database.
+## Releases
+
+| Release | Commit | Built from | Sign-off | Notes |
+|---|---|---|---|---|
+| 1.0 | d5ee2a4 | route-6: one `make signoff` from a clean clone of commit f2cd320 with an empty build folder | `SIGNOFF PASS gfpm: 27 passed` in that run; `signoff run signoff/gfpm.toml --release` on its database `SIGNOFF PASS gfpm: 29 passed` at commits 9ef3f31 and d5ee2a4, nothing pending (`runs/route-6.rst`) | Hand-off views with the early Liberty views written again from commit 9ef3f31 on the same database |
+
+To rebuild a release, check out its commit (`git checkout d5ee2a4`) and run `make signoff` with an
+empty `build/`. The flow repeats exactly at its fixed thread counts.
 
 ## Targets and results
 
