@@ -181,15 +181,19 @@ test:
 
 # SIGN-OFF
 # The block from synthesis to GDS and its hand-off views, then the sign-off command, the
-# project's own checks with their bad inputs, the read-back of the views and the proof of
-# the surviving mutant. Every part runs, and the target fails if any did.
+# project's own checks with their bad inputs, the read-back of the views, the proof of the
+# surviving mutant and the proof of the macro clock gates, which takes about 17 minutes and
+# runs beside the rest. Every part runs, and the target fails if any did.
 signoff: gds views
-	@status=0; \
+	@status=0; mkdir -p $(LOGS); \
+	$(MAKE) --no-print-directory prove-macro-gates > $(LOGS)/prove_macro_gates.log 2>&1 & proof=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
+	$(MAKE) --no-print-directory power-groups power-groups-bad || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-bad check-views-readback-bad || status=1; \
 	$(MAKE) --no-print-directory prove-mbist-done || status=1; \
+	wait $$proof || status=1; cat $(LOGS)/prove_macro_gates.log; \
 	exit $$status
 
 # Removes this flow's stages only; later stages in the same folder are left alone

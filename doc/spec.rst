@@ -88,6 +88,38 @@ Each reset is synchronized by a ``gfpm_sync`` and used as a synchronous reset, b
 flops have no reset pin. In ``test_mode`` the synchronized reset is replaced by its pin, so the
 tester controls it.
 
+Clock gates
+^^^^^^^^^^^
+
+Every clock gate is a ``gfpm_clock_gate``, one ICG cell, whose latch holds the enable while the
+clock is high, so an enable launched by a register at one edge acts at the next. Gates in front of
+registers take ``scan_en`` as their test enable, so that every scan flop shifts.
+
+Each macro has a gate in front of ``rclk`` and one in front of ``wclk`` (48 gates). The macro
+views charge 1.345 pJ for every edge on each clock pin, enabled or not, about 6 mW a macro at
+1.125 GHz, while at the workload a buffer macro reads and writes in about one cycle in thirteen
+and a descriptor macro not at all (see Power). The read gate is enabled from the collar's
+registered read enable and the write gate from its registered write enable. The macro samples
+the same registers at the same edge, so the gated clock has an edge exactly in the cycles in which
+the macro acts on it, and the collar reads and writes as the ungated collar of release 1.0 did.
+BIST drives those registers through the BIST select ahead of them, so it runs through the gates at
+full speed.
+
+The test enable of the macro gates is tied low. In ``func`` and ``bist`` the macro needs its clock
+only where its enable is set, which the functional enable gives. The macro is in no scan chain, and
+in ``test_mode`` the collar feeds its write data register back in place of the macro's read data,
+so in ``shift`` no flop sees the macro and the macro needs no clock at all: its gates then follow
+their scan-loaded enables, which changes nothing that is observed. A test enable on ``scan_en``
+would only run the macros at every shift edge.
+
+``make prove-macro-gates`` proves each collar with its gates and the macro's model equal to
+release 1.0's ungated collar (``tests/formal/macro_gates``): read data, BIST fail flag, every
+collar register and every word of the macro, under free inputs and a free clock, from one common
+state, by k-induction (SymbiYosys with Yices). A read and a write of one word at one edge, which
+the macro leaves undefined and its model answers with unknowns, is left out of the proof; the
+bench never does it (the model reports it, and no run does). The bad case enables the read gate
+of the descriptor collar from the write enable, and the prover refutes it.
+
 Data path
 ---------
 
@@ -266,6 +298,62 @@ VSS with the specification's macro power, and 2.82% on VDD when every macro draw
 its Liberty view gives at the workload. On the final database of route-5 sign-off
 reads 1.638% on VDD and 1.788% on VSS (``runs/route-5.rst``); the probe read 1.64% and 1.79% on
 route-3's.
+
+Power
+^^^^^
+
+Sign-off's power check times the final netlist at TT with its parasitics and the activity of the
+bench's workload run. ``scripts/power_groups.py`` (``make power-groups``) reads that run's report
+and tables and splits its macro figure by pin: the clock pins at the energy per edge of the macro
+views times their edges, the other pins, the macros' leakage, and the fixed allowance per macro of
+the limits file (3.0 mW for a buffer macro and 1.0 mW for a descriptor macro, the specification's
+figures at full activity), which the check adds to what the views give.
+
+.. list-table:: Power at the workload, TT, in mW
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0 (route-6)
+   * - Clock network (buffers and gates)
+     - 7.14
+   * - Registers
+     - 10.40
+   * - Combinational logic
+     - 3.75
+   * - Macros: clock pins ``rclk`` and ``wclk``
+     - 145.24
+   * - Macros: other pins
+     - 0.08
+   * - Macros: leakage
+     - 3.09
+   * - Macros: fixed allowance
+     - 56.00
+   * - Total
+     - 225.71
+
+.. list-table:: Macro activity at the workload (route-6, per macro)
+   :header-rows: 1
+
+   * - Class
+     - Count
+     - Reads per cycle
+     - Writes per cycle
+     - Clock edges per cycle, each pin
+   * - ``fakeregfile_128x64`` (buffer)
+     - 16
+     - 0.079
+     - 0.079
+     - 1
+   * - ``fakeregfile_32x46`` (descriptor)
+     - 8
+     - 0
+     - 0
+     - 1
+
+In release 1.0 both clock pins of every macro took the free-running clock, and the macro views
+charge 1.345 pJ for each of their edges, so 145.2 mW of the 225.7 mW went to clock edges at which
+the macro did nothing. At the workload the descriptor queues hold every descriptor in their head
+registers and never reach their macros in the measured window.
 
 Macro read path
 ^^^^^^^^^^^^^^^
@@ -461,7 +549,8 @@ Wrappers
      - Two flops a bit, off the scan chains. Stage names end in ``sync_stage1`` and ``sync_stage2``.
    * - ``gfpm_clock_gate``
      - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
-     - One ``ICGx1_ASAP7_75t_L``; ``test_enable`` is ``scan_en``
+     - One ``ICGx1_ASAP7_75t_L``, resized by the flow; ``test_enable`` is ``scan_en``, and tied
+       low on the macro clock gates (see Clock gates)
    * - ``gfpm_sram_128x64``
      - functional and BIST ports, ``test_mode``
      - One ``fakeregfile_128x64`` with its collar

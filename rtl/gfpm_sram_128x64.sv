@@ -32,6 +32,8 @@ module gfpm_sram_128x64 (
   logic [6:0]  write_address_q;
   logic [63:0] write_data_q;
   logic        data_clock;
+  logic        read_clock;   // rclk, running only in cycles that read
+  logic        write_clock;  // wclk, running only in cycles that write
   logic [63:0] macro_data;
   logic        mask_tie;     // one net for every mask pin
 
@@ -63,6 +65,26 @@ module gfpm_sram_128x64 (
     write_data_q <= bist_select ? {64{bist_data}} : write_data;
   end
 
+  // MACRO CLOCK GATES
+  // The macro charges the energy of a clock edge at each clock pin whether it is enabled or not, so each
+  // clock pin runs only in the cycles in which the macro samples its enable high. The registered enables
+  // settle a cycle before that edge, and the BIST select acts ahead of the registers, so BIST runs through
+  // the gates at full speed. The macro is in no chain and test_mode bypasses its read data, so no mode
+  // needs it clocked beyond its enables: the test enables are tied low.
+  gfpm_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable_q),
+    .test_enable (1'b0),
+    .gated_clk   (read_clock)
+  );
+
+  gfpm_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable_q),
+    .test_enable (1'b0),
+    .gated_clk   (write_clock)
+  );
+
   // MACRO
   assign mask_tie = 1'b1;
 
@@ -70,10 +92,10 @@ module gfpm_sram_128x64 (
     .rdata_out (macro_data),
     .raddr_in  (read_address_q),
     .ren_in    (read_enable_q),
-    .rclk      (clk),
+    .rclk      (read_clock),
     .waddr_in  (write_address_q),
     .wen_in    (write_enable_q),
-    .wclk      (clk),
+    .wclk      (write_clock),
     .wdata_in  (write_data_q),
     .wmask_in  ({64{mask_tie}})
   );

@@ -118,3 +118,22 @@ check-xcheck-bad:
 	@mkdir -p $(CASES_DIR)
 	@python3 tests/cases/xcheck_bad.py $(CASES_DIR)/xcheck_rtl
 	$(call expect_failure,xcheck_bad,python3 tests/xcheck/run.py --rtl $(CASES_DIR)/xcheck_rtl --out $(CASES_DIR)/xcheck,^unknown ahb_resp)
+
+# POWER BY GROUP
+# Sign-off's power figures of its last recorded run, split by group, with the macros' clock
+# pins apart. The bad case takes the per-macro allowance as 2.0 mW for every buffer macro,
+# so that the parts no longer add up to sign-off's total.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+.PHONY: power-groups power-groups-bad
+power-groups:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/power_groups.py $(SIGNOFF_DIR) signoff/$(DESIGN).limits.toml > $(CHECKS_DIR)/power_groups.log 2>&1; \
+		status=$$?; cat $(CHECKS_DIR)/power_groups.log; exit $$status
+
+power-groups-bad:
+	@mkdir -p $(CASES_DIR)
+	@sed 's/^macro_mw.fakeregfile_128x64 = .*/macro_mw.fakeregfile_128x64 = 2.0/' signoff/$(DESIGN).limits.toml \
+		> $(CASES_DIR)/power_groups_bad.toml
+	@! cmp -s signoff/$(DESIGN).limits.toml $(CASES_DIR)/power_groups_bad.toml \
+		|| { echo "power_groups_bad FAIL: the allowance was not found"; exit 1; }
+	$(call expect_failure,power_groups_bad,python3 scripts/power_groups.py $(SIGNOFF_DIR) $(CASES_DIR)/power_groups_bad.toml,^power groups FAIL: instances .* do not add up)

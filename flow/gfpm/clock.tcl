@@ -17,17 +17,23 @@ set clock_size_steps 4
 set clock_size_max_sinks 256       ;# clock pins below a resized cell
 set clock_slew_limit_ps 60          ;# clock pins at typical
 
-# MACRO CLOCK PINS
-# The tree builder would put the 24 macros on a tree of their own. Their clock pins are
-# taken off core_clk before the tree is built. Each macro then gets a buffer of its own
-# beside its pins, so that their 50 fF stays off the register tree. The buffer takes its
-# clock where the collar's clock gate takes its own, so the pins see the clock at the
-# gate's output, one level above the write data registers that face the macro. That
-# covers most of the macros' 50 ps hold, and the gate's tree is short and lies beside the
-# macro, so the register tree carries no extra load.
+# MACRO CLOCK GATES
+# Each macro clock pin is driven by a clock gate of its collar (rtl/gfpm_sram_*.sv). The tree
+# builder would put the 48 gates on a tree of their own, so they are taken off core_clk before
+# the tree is built. Release 1.0 hung one BUFx16f per macro, beside its pins, on the leaf net
+# that clocks the collar's write data gate, so that the pins saw the clock one level above the
+# write data registers that face the macro. Hung on that leaf net themselves, the gates loaded
+# it with two clock pins a macro more and slowed its edge; after the tree at SS the macro pins
+# came 252.5 ps after the clock on average against 235.8 in release 1.0, and the worst read
+# path kept 55 ps (ICGx5; 41 ps with ICGx8DC, whose larger input loaded the leaf more). So each
+# macro gets a buffer of its own beside that leaf buffer, on the leaf buffer's input, driving
+# only the macro's two gates, which stand beside the macro's pins. The macro pins then came at
+# 237.9 ps and the worst read path kept 74 ps. ICGx5 drives the 25 fF of one clock pin with an
+# edge of about 40 ps at typical, within the 60 ps limit.
 set macro_clock_pin_names {rclk wclk}
 set macro_facing_pins {wdata_in*}
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_gate_master ICGx5_ASAP7_75t_L
 
 # REPAIR AFTER THE TREE
 # Hold is repaired at both corners with a margin, because the flat sign-off timer and

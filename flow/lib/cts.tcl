@@ -10,10 +10,28 @@ set_wire_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# MACRO CLOCK PINS OFF THE TREE
+# MACRO CLOCK GATES OFF THE TREE
+# Each macro clock pin is driven by a clock gate of the collar. The gates are taken off core_clk
+# before the tree is built, and hung below by hand.
+proc macro_clock_gate {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    set gate NULL
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+    }
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    return $gate
+}
+
 foreach inst [macro_instances] {
     foreach pin $macro_clock_pin_names {
-        [$inst findITerm $pin] disconnect
+        [[macro_clock_gate $inst $pin] findITerm CLK] disconnect
     }
 }
 
@@ -30,7 +48,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# MACRO CLOCK BUFFERS
+# MACRO CLOCK GATES
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -45,7 +63,9 @@ proc clock_input {inst} {
     return [$inst findITerm $pin]
 }
 
+set gate_master [[ord::get_db] findMaster $macro_clock_gate_master]
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [macro_instances] {
     set name [$inst getName]
     set facing {}
@@ -70,23 +90,38 @@ foreach inst [macro_instances] {
     }
     set feed [[clock_input $gate] getNet]
 
+    # A buffer of the macro's own beside the tree buffer that drives that net, on the same net
+    # as its input, so that the gates see a sharp edge one buffer below that level
+    set leaf [driver_of $feed]
+    if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+        error "cts: the clock of [$gate getName] is not driven by a tree buffer"
+    }
+    set buffer_name "clkbuf_macro_[string map {\\ {} [ _ ] _ . _} $name]"
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
+    $buffer setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block ${buffer_name}_net]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect [[clock_input $leaf] getNet]
+    [$buffer findITerm Y] connect $macro_net
+
     set pin_box [[$inst findITerm [lindex $macro_clock_pin_names 0]] getBBox]
     set macro_box [$inst getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2
         ? [$macro_box xMin] - 3 * $dbu : [$macro_box xMax] + 2 * $dbu}]
-    set buffer_name "clkbuf_macro_[string map {\\ {} [ _ ] _ . _} $name]"
-    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-    $buffer setLocation $x [expr {[$pin_box yMin] - $dbu}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${buffer_name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
+    set row 0
     foreach pin $macro_clock_pin_names {
-        [$inst findITerm $pin] connect $net
+        set macro_gate [macro_clock_gate $inst $pin]
+        $macro_gate swapMaster $gate_master
+        $macro_gate setLocation $x [expr {[$pin_box yMin] - $dbu - $row * $row_height}]
+        $macro_gate setPlacementStatus PLACED
+        [$macro_gate findITerm CLK] connect $macro_net
+        [[$inst findITerm $pin] getNet] setSigType CLOCK
+        incr row
+        puts "macro clock: $name/$pin through [$macro_gate getName] and $buffer_name beside [$leaf getName], the driver of the clock of [$gate getName]"
     }
-    puts "macro clock: $name from [$feed getName], the clock of [$gate getName]"
 }
 global_connect
 

@@ -25,6 +25,7 @@ module fakeregfile_32x46 (
   reg [8*512-1:0] fault_path;
   reg [8*512-1:0] own_path;
 
+`ifndef FORMAL
   // Backslashes and spaces are dropped and slashes read as dots before the paths are compared, so that an
   // instance of a flat netlist named by one escaped identifier matches the hierarchical name too. The
   // sign-off gate simulation flattens the netlist again and puts u_ before such a name, so the path may
@@ -83,6 +84,12 @@ module fakeregfile_32x46 (
       end
     end
   end
+`else
+  // A proof reads the model without the fault selection, which plants no fault.
+  initial begin
+    stuck_fault = 1'b0;
+  end
+`endif
 
   // WRITE PORT
   always @(posedge wclk) begin
