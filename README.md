@@ -103,8 +103,8 @@ Open, and weaknesses found:
 
 The project needs these tools on PATH, as installed on the chip machine: the `signoff` command (the
 project's sign-off; only its `SIGNOFF PASS` counts), OpenROAD with OpenSTA, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, KLayout with its Python module, SymbiYosys with ABC (for the mutant
-proof), Python 3.11 and GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under
+Verilator 5, Icarus Verilog, KLayout with its Python module, SymbiYosys with ABC and Yices (for the
+mutant and macro gate proofs), Python 3.11 and GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`.
 
 ## Use
@@ -118,9 +118,11 @@ proof), Python 3.11 and GNU make, and the ASAP7 platform of OpenROAD-flow-script
 | `make place report` | Synthesis, floorplan, scan, placement and timing reports |
 | `make own-checks` | SLVT share, macro paths, clocks, scan shift and four-state simulation |
 | `make gds views` | The back end to GDS, then the hand-off views in `build/gfpm/views/` |
-| `make signoff` | GDS and views, then the whole `signoff` run (recorded), the project's own checks with their bad inputs, the read-back of the views and the mutant proof |
+| `make signoff` | GDS and views, then the whole `signoff` run (recorded), the project's own checks with their bad inputs, the power split, the read-back of the views, the mutant proof and the macro gate proof |
 | `make check-views` | Reads the views back as a parent would, sets ten ports' Liberty arcs against the flat timing, and fails where a view is optimistic by more than 2 ps |
 | `make prove-mbist-done` | Proves that client 4's early BIST done flag leaves the register side unchanged, and refutes a bad case |
+| `make prove-macro-gates` | Proves each collar with its macro clock gates equal to release 1.0's ungated collar, with the macro's model, and refutes a bad case (about 17 minutes) |
+| `make power-groups` | Splits the power of the last recorded sign-off run by group, with the macros' clock pins apart (`power-groups-bad` is its bad case) |
 | `make ir-probe` | Static drop of one rail on a stage (`IR_STAGE`, `IR_NET`), for judging a grid before routing |
 | `make hold-classes` | The hold buffers of a stage by class |
 
