@@ -88,7 +88,7 @@ Liberty views
   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the parent's clock tree must
   balance against.
 * ``write_timing_model`` gives each output only its latest clock-to-output. A parent that timed
-  its hold with it would take the block's outputs up to 75.8 ps (SS) later than they come
+  its hold with it would take the block's outputs up to 75.7 ps (SS) later than they come
   (``ahb_resp``). So each corner also has an early view, written in the same session: a copy of
   the model whose clock-to-output tables, rise and fall apart, are moved by the difference between
   the earliest and the latest arrival at that output, taken from the block's own timing without
@@ -176,19 +176,23 @@ fails if a view does not read, or if a view is optimistic against the flat timin
 quarter of the 8 ps of hold uncertainty that the constraints give each clock.
 ``make check-views-readback-bad`` shows it refusing an abstract without its ``VDD`` pin, and SS
 views whose early view is the late model as ``write_timing_model`` writes it (refused at all five
-compared outputs, whose earliest output that pair gives 12.6 to 44.2 ps late). Both run in ``make signoff``.
+compared outputs, whose earliest output that pair gives 12.1 to 32.5 ps late on route-7). Both run in ``make signoff``.
 
-The views were read back on route-6's final database, with the early views written by
-``flow/lib/views.tcl`` as it now stands (``runs/route-6.rst``):
+The views were read back on route-7's final database, the database of release 1.1, as
+``make signoff`` wrote them (``runs/route-7.rst``):
 
 * The abstract reads over the technology LEF alone. It has the 190.08 by 118.8 um outline, 651
   input and 186 output pins, which match the port bits of ``gfpm.v``, 17 ``VDD`` and 18 ``VSS``
-  shapes on M9, and M1 to M9 and the threshold-voltage layers obstructed.
+  shapes on M9, and M1 to M9 and the threshold-voltage layers obstructed. It is byte for byte
+  release 1.0's.
 * Setup and hold of the inputs match the flat timing exactly at every corner.
 * The latest clock-to-output is at most 0.7 ps shorter than flat, and the earliest, read from
   the early view, at most 0.7 ps shorter too, which is the safe side for hold. With the late
-  model alone the earliest output of ``ahb_readyout`` would read 44.2 ps late at SS.
+  model alone the earliest output of ``ahb_readyout`` would read 32.5 ps late at SS.
 * None of the compared paths passes a macro, so no figure rests on the typical SRAM views.
+* Against release 1.0, ``client_ready[0]`` leaves the block 146.5 ps later at SS (597.8 against
+  451.3 ps), since its register now drives its loads through a slow edge, and ``client_data[0]``
+  needs 42.7 ps more setup; the port budgets still hold.
 
 .. list-table::
    :header-rows: 1
@@ -201,34 +205,34 @@ The views were read back on route-6's final database, with the early views writt
      - FF flat (ps)
    * - ``client_data[0]``
      - setup / hold
-     - -81.6 / 116.1
-     - -81.6 / 116.1
-     - -75.5 / 97.8
-     - -75.5 / 97.8
+     - -124.3 / 158.4
+     - -124.3 / 158.4
+     - -95.4 / 117.1
+     - -95.4 / 117.1
    * - ``ahb_addr[2]``
      - setup / hold
-     - 124.9 / 6.8
-     - 124.9 / 6.8
-     - 47.6 / 22.7
-     - 47.6 / 22.7
+     - 181.9 / 0.7
+     - 181.9 / 0.7
+     - 83.8 / 16.9
+     - 83.8 / 16.9
    * - ``odu_data[0]``
      - clock to output, max / min
-     - 363.7 / 349.7
-     - 364.3 / 350.3
-     - 210.2 / 202.7
-     - 210.7 / 203.3
+     - 403.6 / 380.3
+     - 404.1 / 380.8
+     - 227.4 / 219.1
+     - 227.9 / 219.6
    * - ``client_ready[0]``
      - clock to output, max / min
-     - 451.3 / 429.5
-     - 451.5 / 429.8
-     - 257.4 / 248.3
-     - 257.6 / 248.6
+     - 597.8 / 574.3
+     - 598.0 / 574.5
+     - 330.4 / 319.1
+     - 330.6 / 319.4
    * - ``ahb_readyout``
      - clock to output, max / min
-     - 321.6 / 262.9
-     - 322.3 / 263.6
-     - 173.2 / 147.4
-     - 173.9 / 148.1
+     - 322.9 / 272.5
+     - 323.5 / 273.1
+     - 170.9 / 151.5
+     - 171.5 / 152.1
 
 The tables of all ten ports at SS, TT and FF, with the flat figures under the block's own derates
 and uncertainty as well, are written to ``build/gfpm/views_check/``.

@@ -75,10 +75,16 @@ each running the height of the core.
 The parent lands its own M9 straps on the block's pins, or crosses them with its M8 or higher
 straps, at the same pitch and offset. The parent may route nothing over the block, since the
 abstract obstructs every layer. The block's own static drop from its M9 pins is
-1.638% on ``VDD`` and 1.788% on ``VSS`` (11.5 and 12.5 mV), as sign-off measures it with the
-specification's macro power and ideal supplies at those pins, and the parent's drop to those pins
-adds to it. With the 3% limit of the specification shared out between the levels, the
-parent's grid may drop about 1.2% of the supply to the block's pins.
+0.653% on ``VDD`` and 0.695% on ``VSS`` (4.57 and 4.87 mV), as sign-off measures it at the
+workload's power with the specification's macro power added and ideal supplies at those pins, and
+the parent's drop to those pins adds to it. Release 1.0, whose macros took a clock edge every
+cycle, read 1.638% and 1.788%; a parent that plans for that release's figure keeps its margin.
+With the 3% limit of the specification shared out between the levels, the parent's grid may drop
+about 1.2% of the supply to the block's pins.
+
+Power at the workload is 87.7 mW at TT in sign-off's figure (225.7 mW in release 1.0). Of it,
+56.0 mW is the specification's full-activity macro power, which sign-off adds to what the macro
+views give; without it the block draws 31.7 mW. The split by group is in ``doc/spec.rst`` (Power).
 
 Clocks and resets
 -----------------
@@ -94,11 +100,12 @@ bridge data held stable.
      - Mean insertion delay, SS / TT / FF
      - Registers
    * - ``core_clk``
-     - 280.8 / 207.1 / 165.2 ps at the registers, 242.9 / 179.3 / 143.2 ps at the macros
+     - 285.8 / 211.7 / 170.0 ps at the registers, 254.9 / 189.3 / 152.8 ps at the macros' clock
+       pins, behind their clock gates
      - 8,658 registers and 24 macros
    * - ``hclk``
-     - 105.3 / 78.6 / 63.8 ps
-     - 93 registers
+     - 89.4 / 67.7 / 55.6 ps
+     - 94 clock pins of registers and lockup latches
 
 The Liberty views carry these delays as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 on the clock pins, and the parent's tree balances its own registers against them.
@@ -203,5 +210,24 @@ Caveats
   (``read_liberty -max`` and ``-min``). Read with the late view alone, a parent's hold check on the
   block's outputs is optimistic by up to 75.8 ps at SS. Read together, they were within 0.7 ps of
   the block's flat timing on the compared ports (``doc/handoff.rst``).
-* The specification's macro power (3.0 and 1.0 mW) sets the grid. The macros' Liberty views give
-  about 6.2 mW each at the workload, which the power figure of the sign-off run includes.
+* The specification's macro power (3.0 and 1.0 mW) sets the grid, and sign-off adds it to the
+  power figure at the workload too. The macros' Liberty views give 1.345 pJ for each edge at each
+  clock pin; since release 1.1 the macro clocks are gated, and at the workload a buffer macro's
+  pins see an edge in 7.9% of the cycles and a descriptor macro's none.
+
+What changed for the parent in release 1.1
+------------------------------------------
+
+* Nothing in the abstract: ``gfpm.lef`` is byte for byte release 1.0's, and the netlist view has
+  the same ports.
+* Power at the workload fell from 225.7 to 87.7 mW, and the static drop from 1.638% and 1.788%
+  to 0.653% and 0.695%.
+* The clock insertion delays moved by 5 ps at the registers and 12 ps at the macros (above), and
+  ``hclk``'s fell by 16 ps at SS. The Liberty views carry the new figures.
+* Port timing moved within the budgets: ``client_ready[0]`` leaves the block 146.5 ps later at SS
+  than in release 1.0, and ``client_data[0]`` needs 42.7 ps more setup (``doc/handoff.rst``).
+* The test description changed with the scan chains: ``hclk`` flops now sit in six chains, with
+  a lockup latch each (``doc/gfpm_test_pins.txt``). The chains keep 546 flops each.
+* The macros are clocked only in cycles in which they read or write, in ``bist`` as in ``func``;
+  in ``shift`` they follow their scan-loaded enables, which nothing observes. The BIST procedure
+  and its 1,284 cycles are unchanged.

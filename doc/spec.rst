@@ -297,7 +297,8 @@ On the placement of the trial run, the probe (``make ir-probe``) reads 1.64% on 
 VSS with the specification's macro power, and 2.82% on VDD when every macro draws the 6.2 mW that
 its Liberty view gives at the workload. On the final database of route-5 sign-off
 reads 1.638% on VDD and 1.788% on VSS (``runs/route-5.rst``); the probe read 1.64% and 1.79% on
-route-3's.
+route-3's. With the macro clocks gated, route-7's final database reads 0.653% on VDD
+and 0.695% on VSS (``runs/route-7.rst``).
 
 Power
 ^^^^^
@@ -314,46 +315,71 @@ figures at full activity), which the check adds to what the views give.
 
    * - Group
      - Release 1.0 (route-6)
+     - Release 1.1 (route-7)
    * - Clock network (buffers and gates)
      - 7.14
+     - 6.52
    * - Registers
      - 10.40
+     - 10.45
    * - Combinational logic
      - 3.75
+     - 3.87
    * - Macros: clock pins ``rclk`` and ``wclk``
      - 145.24
+     - 7.65
    * - Macros: other pins
      - 0.08
+     - 0.09
    * - Macros: leakage
+     - 3.09
      - 3.09
    * - Macros: fixed allowance
      - 56.00
+     - 56.00
    * - Total
      - 225.71
+     - 87.67
 
-.. list-table:: Macro activity at the workload (route-6, per macro)
+.. list-table:: Macro activity at the workload (per macro, the same in both runs)
    :header-rows: 1
 
    * - Class
      - Count
      - Reads per cycle
      - Writes per cycle
-     - Clock edges per cycle, each pin
+     - Rising edges per cycle at ``rclk`` / ``wclk``, release 1.0
+     - The same, release 1.1
    * - ``fakeregfile_128x64`` (buffer)
      - 16
      - 0.079
      - 0.079
-     - 1
+     - 1 / 1
+     - 0.079 / 0.079
    * - ``fakeregfile_32x46`` (descriptor)
      - 8
      - 0
      - 0
-     - 1
+     - 1 / 1
+     - 0 / 0
 
 In release 1.0 both clock pins of every macro took the free-running clock, and the macro views
 charge 1.345 pJ for each of their edges, so 145.2 mW of the 225.7 mW went to clock edges at which
 the macro did nothing. At the workload the descriptor queues hold every descriptor in their head
-registers and never reach their macros in the measured window.
+registers and never reach their macros in the measured window. Release 1.1 gates each macro clock
+pin (see Clock gates), and the clock pins then take 7.65 mW.
+
+Release 1.1 aimed at 60 mW and reads 87.7 mW. The fixed allowance of 56.0 mW and the macros'
+leakage of 3.09 mW come to 59.1 mW before any clock edge or standard cell, so no change of the
+design brings sign-off's figure to 60 mW while the allowance is counted: the cells alone take
+20.8 mW. The allowance is the specification's macro power at full activity, given for the static
+drop, while the views already charge the macros' own energy at the workload's activity; without
+it the block draws 31.7 mW at the workload. A second attempt gated each prefetch entry, whose
+1,536 flops held the largest share of register power (2.08 mW in route-6) while an entry is
+written in about one cycle of nineteen; in three trials it took the worst macro read path under
+50 ps at the clock tree (``runs/route-7.rst``), so it is not in the release. The statistics
+counters (1,353 flops, 1.9 mW, almost never counting at the workload) are the next branch of the
+kind, not tried.
 
 Macro read path
 ^^^^^^^^^^^^^^^

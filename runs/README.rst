@@ -111,6 +111,15 @@ clocks.
      - 0 router, sign-off drc and lvs pass
      - 12,859 (60%)
      - 48,920
+   * - `route-7 <route-7.rst>`_
+     - release 1.1: macro clock gates; GDS, views and sign-off by one ``make signoff`` from a clean clone, release run
+     - +11.4 / +11.4 (extracted, propagated clocks)
+     - 0 / 0
+     - met at SS and FF in every mode, worst +10.0
+     - global route 0
+     - 0 router, sign-off drc and lvs pass
+     - 12,906 (61%)
+     - 49,413
    * - `route-6 <route-6.rst>`_
      - GDS, views and sign-off by one ``make signoff`` from a clean clone (route-5's flow, repeated), release run
      - +10.3 / +10.3 (extracted, propagated clocks)
@@ -120,6 +129,15 @@ clocks.
      - 0 router, sign-off drc and lvs pass
      - 12,859 (60%)
      - 48,920
+   * - `route-7 <route-7.rst>`_
+     - release 1.1: macro clock gates; GDS, views and sign-off by one ``make signoff`` from a clean clone, release run
+     - +11.4 / +11.4 (extracted, propagated clocks)
+     - 0 / 0
+     - met at SS and FF in every mode, worst +10.0
+     - global route 0
+     - 0 router, sign-off drc and lvs pass
+     - 12,906 (61%)
+     - 49,413
 
 Area is that of the cells and macros as placed, with the utilization of the core in parentheses.
 Cells excludes taps, end caps and macros. The placement overflow is the global placer's final density
@@ -147,8 +165,12 @@ overflow. The trial global route of place-2 and the flow's own checks are descri
 * `route-6.rst <route-6.rst>`_: route-5's flow repeated by one ``make signoff`` from a clean clone,
   figure for figure, with SIGNOFF PASS and every own check passing; the views written again with
   the early Liberty views; the release run (SIGNOFF PASS).
+* `route-7.rst <route-7.rst>`_: release 1.1, the macro clock gates: trials of where the tree hangs
+  them and of gating the prefetch entries, the run of record by one ``make signoff`` from a clean
+  clone (SIGNOFF PASS, power 87.7 mW against 225.7), power and hold buffers by class against
+  route-6, and the release run.
 * `flow-checks.rst <flow-checks.rst>`_: the checks that CI runs on the placed design, each seen to
   fail on a damaged input, and the clock gates that the flow's timer cannot pass in ``bist``.
 
-The routed layout of route-6 (the same as route-5's) is in ``6_final.png`` and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
+The routed layout of route-7 is in ``6_final.png`` and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
 SLVT red), macros grey, M9 supply straps yellow.

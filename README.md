@@ -7,7 +7,7 @@ lays GFP-F headers, frames and idle frames into 128-bit words for the framer, sc
 (ITU-T G.7041). The block is built flat in ASAP7 at 1.125 GHz with 24 SRAM macros, March C- memory
 BIST on every macro and 16 scan chains.
 
-![Routed layout of route-6](runs/6_final.png)
+![Routed layout of route-7](runs/6_final.png)
 
 The documents are in `doc/`: the specification with floorplan, power grid and clocking
 (`spec.rst`), the ports and registers (`interface.rst`), the review table (`design_review.rst`),
@@ -17,7 +17,9 @@ a record of each run that decided something.
 
 The RTL is frozen at commit 0f214dd, with the outline that 53% utilization of the synthesized
 cells and macros gives at 1.6:1: die 190.08 by 118.8 um, core 185.76 by 114.48 um. From here on an
-RTL change needs a reason from a report, a review or a failing test, named in its commit.
+RTL change needs a reason from a report, a review or a failing test, named in its commit. Release
+1.1 changed the two SRAM collars for the reason in commit 9425ad1: route-6's power report gave
+145.2 of 225.7 mW to the macros' clock pins.
 
 ## Releases
 
@@ -25,59 +27,66 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 |---|---|---|---|---|
 | 1.0 | d5ee2a4 | route-6: one `make signoff` from a clean clone of commit f2cd320 with an empty build folder | `SIGNOFF PASS gfpm: 27 passed` in that run; `signoff run signoff/gfpm.toml --release` on its database `SIGNOFF PASS gfpm: 29 passed` at commits 9ef3f31 and d5ee2a4, nothing pending (`runs/route-6.rst`) | Hand-off views with the early Liberty views written again from commit 9ef3f31 on the same database |
 
+| 1.1 | the commit that records route-7 (its hash follows in the commit after it) | route-7: one `make signoff` from a clean clone of commit 9425ad1 with an empty build folder | `SIGNOFF PASS gfpm: 28 passed` in that run; `signoff run signoff/gfpm.toml --release` on its database `SIGNOFF PASS gfpm: 29 passed` at commit 7d09eaa, nothing pending (`runs/route-7.rst`) | Macro clock gates; power at the workload 87.7 mW (1.0: 225.7 mW), aim of 60 mW missed (see Status) |
+
 To rebuild a release, check out its commit (`git checkout d5ee2a4`) and run `make signoff` with an
 empty `build/`. The flow repeats exactly at its fixed thread counts.
 
 ## Targets and results
 
-Figures come from route-6 (`runs/route-6.rst`): one `make signoff` on a clean clone of commit
-f2cd320 with an empty build folder, and from the sign-off run that it recorded in
-`runs/signoff.csv`. Route-6 repeated route-5 (commit a8fde2f, same flow) figure for figure. Figures
-that rest on the macros' typical-only views are estimates.
+Figures come from route-7 (`runs/route-7.rst`), the run of release 1.1: one `make signoff` on a
+clean clone of commit 9425ad1 with an empty build folder, and from the sign-off run that it
+recorded in `runs/signoff.csv`. Release 1.0's figures (route-6, `runs/route-6.rst`) stand in
+brackets where they differ. Figures that rest on the macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 0.889 ns at SS, setup in func, shift, bist | met in every mode, worst +10.3 ps | `signoff` slack, route-6 |
-| Hold at SS and FF | no violation | met in every mode, worst +7.9 ps | `signoff` slack, route-6 |
-| Macro paths | 50 ps setup slack at SS | 63 ps worst (g_client[0] high buffer, out), estimate | `make check-macro-paths`, route-6 |
-| SLVT share | at most 28% | 3.75% (1,834 of 48,920 cells) | `make check-slvt`, route-6 |
-| Throughput | every enabled word filled at 100 Gb/s | 100,012 Mb/s accepted, 0 unfilled words, 0 early idle frames, on RTL and on both netlists | bench `+test=workload`, `signoff` bench and gatesim, route-6 |
-| Start latency | at most 12 cycles | 9 cycles | bench `+test=start_latency`, route-6 |
-| BIST | March C- on 24 macros within 10,000 cycles | 1,284 cycles; a planted fault is reported on its own macro only, on RTL and netlists | bench `+test=mbist`, `+test=mbist_fault`, route-6 |
-| Scan | 16 chains within 5% | 16 chains of 546 flops; all shift exactly in the final netlist | `make check-scan`, route-6 |
-| Utilization | 53% at RTL freeze | 52.7% of the core at synthesized area, 60.5% routed | `doc/spec.rst`, route-6 |
-| Port registers | within 30 ps of their mean arrival | 22.8 ps at SS, 16.8 ps at FF | `make check-clocks`, route-6 |
-| IR drop | at most 3% per rail | 1.638% on VDD, 1.788% on VSS | `signoff` ir, route-6 |
-| Power | no limit | 225.7 mW on the workload at TT, 204.4 mW of it the macros by their typical views (estimate) | `signoff` power, route-6 |
-| Clock slew | at most 60 ps at TT | 40.5 ps | flow report, route-6 |
-| Size | about 50,000 cells as placed | 43,464 at synthesis, 48,920 routed | route-6 |
-| Outline | die at most 22,582 um2 | 190.08 by 118.8 um, 22,582 um2 | `signoff` goals, route-6 |
+| Core clock | 0.889 ns at SS, setup in func, shift, bist | met in every mode, worst +11.4 ps (+10.3) | `signoff` slack, route-7 |
+| Hold at SS and FF | no violation | met in every mode, worst +10.0 ps (+7.9) | `signoff` slack, route-7 |
+| Macro paths | 50 ps setup slack at SS | 56 ps worst (g_client[4] high buffer, out) (63), estimate | `make check-macro-paths`, route-7 |
+| SLVT share | at most 28% | 3.90% (1,928 of 49,413 cells) | `make check-slvt`, route-7 |
+| Throughput | every enabled word filled at 100 Gb/s | 100,012 Mb/s accepted, 0 unfilled words, 0 early idle frames, on RTL and on both netlists | bench `+test=workload`, `signoff` bench and gatesim, route-7 |
+| Start latency | at most 12 cycles | 9 cycles | bench `+test=start_latency`, route-7 |
+| BIST | March C- on 24 macros within 10,000 cycles | 1,284 cycles, through the macro clock gates; a planted fault is reported on its own macro only, on RTL and netlists | bench `+test=mbist`, `+test=mbist_fault`, route-7 |
+| Scan | 16 chains within 5% | 16 chains of 546 flops; all shift exactly in the final netlist | `make check-scan`, route-7 |
+| Utilization | 53% at RTL freeze | 52.7% of the core at synthesized area, 60.7% routed (60.5%) | `doc/spec.rst`, finish log of route-7 |
+| Port registers | within 30 ps of their mean arrival | 21.8 ps at SS, 18.6 ps at FF (22.8, 16.8) | `make check-clocks`, route-7 |
+| IR drop | at most 3% per rail | 0.653% on VDD, 0.695% on VSS (1.638%, 1.788%) | `signoff` ir, route-7 |
+| Power | no limit in the specification; release 1.1 aimed at 60 mW at the workload | 87.7 mW on the workload at TT (225.7), of which 56.0 mW is the fixed per-macro allowance and 10.8 mW the macros by their typical views (estimate); missed, see Status | `signoff` power, `make power-groups`, route-7 |
+| Clock slew | at most 60 ps at TT | 47.2 ps (40.5) | `signoff` clocks, route-7 |
+| Size | about 50,000 cells as placed | 43,468 at synthesis, 49,413 routed | route-7 |
+| Outline | die at most 22,582 um2 | 190.08 by 118.8 um, 22,582 um2 | `signoff` goals, route-7 |
 
 ## Status
 
 Closed:
 - Full-size RTL of every unit with all 24 macros, its unit benches, and the top-level bench of twelve
-  runs written from the documents. Coverage passes its bars in the sign-off run.
+  runs written from the documents. Coverage passes its bars in the sign-off run. The bench is
+  locked, and release 1.1 is judged by release 1.0's bench unchanged.
 - Python reference model with 36 tests (`make model`).
 - Constraints of the three modes, sign-off configuration, flow from synthesis to GDS and hand-off
   views, scan stitching by location and reordering along the clock tree, and the CI checks of
-  floorplan and scan targets. CI (`.ci/run` with an empty HOME) passed in 581 s on commit c4abc31,
-  alone on the machine, and in 596 s on commit b816cad beside route-6's flow.
-- Route-6, one `make signoff` from a clean clone with an empty build folder: `SIGNOFF PASS gfpm: 27
-  passed`, and the release run on its database `SIGNOFF PASS gfpm: 29 passed`. Setup and hold are
-  met in func, bist and shift at SS and FF on the extracted database, with no router violation,
-  clock slew within 60 ps at TT, drc and lvs clean, and every net with its parasitics. The
-  project's own checks (SLVT share, macro paths, clocks at SS and FF, scan shift, four-state
-  simulation), their bad inputs, the views' read-back and the mutant proof pass. The flow took
-  1 h 51 min to the views and the whole target 2 h 40 min.
+  floorplan and scan targets. CI (`.ci/run` with an empty HOME) passed in 581 s on commit c4abc31 (release
+  1.0); release 1.1's CI run is recorded in the commit after the release commit.
+- Macro clock gates (release 1.1): each macro's `rclk` and `wclk` run only in the cycles in which
+  the macro reads or writes, from the collar's registered enables, and BIST runs through them at
+  full speed. `make prove-macro-gates` proves each collar with its gates and the macro's model
+  equal to release 1.0's ungated collar and refutes a bad case (about 17 minutes, so it runs in
+  `make signoff` and not in CI). Their test enables are tied low, with the reason in
+  `doc/spec.rst`.
+- Route-7, one `make signoff` from a clean clone with an empty build folder: `SIGNOFF PASS gfpm: 28
+  passed`, and the release run on its database `SIGNOFF PASS gfpm: 29 passed`. Setup and hold are met in
+  func, bist and shift at SS and FF on the extracted database, with no router violation, clock
+  slew within 60 ps at TT, drc and lvs clean, and every net with its parasitics. The project's
+  own checks (SLVT share, macro paths, clocks at SS and FF, scan shift, four-state simulation),
+  their bad inputs, the power split, the views' read-back and both proofs pass. The flow took
+  1 h 24 min to the views and the whole target 1 h 59 min.
 - Static drop: a grid over each macro, and M8 and M9 for power only (`doc/spec.rst`). Sign-off reads
-  1.638% on VDD and 1.788% on VSS (route-2: 5.61% and 5.49%).
+  0.653% on VDD and 0.695% on VSS in route-7 (route-6: 1.638% and 1.788%; route-2: 5.61% and 5.49%).
 - Port registers: clock gates are copied by region before the tree, early port registers get a
   leaf buffer at the tree stage, and after global routing the clock cells above port registers
   far from the mean are resized, since the global routes foretell the routed clock arrivals. The
-  widest is 22.8 ps from the mean at SS (route-3: 39.3 ps), in the third attempt.
-- Hold buffers by class (`make hold-classes`): 3,938 in route-2, 2,676 in route-5 and again in route-6, most of the fall
-  from reordering the chains along the clock leaves.
+  widest is 21.8 ps from the mean at SS in route-7 (route-3: 39.3 ps).
 - The mutant `u_ahb.handshake_settled` stuck at 1 is caught by the bench. The surviving one, client
   4's BIST done flag raised early, is proved not to change the register side
   (`make prove-mbist-done`).
@@ -87,13 +96,30 @@ Closed:
   2 ps against the flat timing.
 
 Open, and weaknesses found:
-- The ECO route of route-3 and route-4 stopped once on a pin without access point (DRT-1231 on
-  `g_client[1].bist_address[1]$_DFF_P_/SE`, a net that the ECO did not touch) and was restarted
-  with that net routed again. Route-5's and route-6's did not stop. The cause was not found, and
-  the restart stays in the script with its reason.
-- Hold buffers: 770 sit on input-port paths (inputs take a minimum delay of 0 from the mean clock
-  arrival), and shift capture from `hclk` to `core_clk` needs the 175 ps by which the trees
-  differ; a delay at `hclk`'s root was not tried.
+- Power: release 1.1 aimed at 60 mW at the workload and reads 87.7 mW (release 1.0: 225.7 mW).
+  Sign-off adds the specification's full-activity macro power, 56.0 mW, to what the macro views
+  give, and with the macros' leakage of 3.09 mW that is 59.1 mW before any clock edge or cell, so
+  no design change reaches 60 mW while it is counted; the block itself draws 31.7 mW. The macro
+  clock gates were the first attempt. The second, a clock gate on each prefetch entry (2.08 mW of
+  register power), took the worst macro read path under 50 ps in three trials and is not in the
+  release; the statistics counters (1.9 mW) were not tried (`doc/spec.rst`, Power;
+  `runs/route-7.rst`).
+- The ECO route stops now and then on a pin without access point, always a client-1 BIST
+  register that the ECO did not touch: DRT-1231 on `g_client[1].bist_address[1]$_DFF_P_/SE` in
+  route-3 and route-4, and on `g_client[1].bist_desc_compare$_SDFF_PP0_/SI` in route-7. The
+  restart routes that net again and ends clean. The cause was not found, and the restart stays in
+  the script with its reason.
+- Hold buffers (`make hold-classes`): 3,061 in route-7 against 2,676 in route-6, mostly more on
+  logic from `core_clk` registers (1,290 against 967), whose paths were not read. 785 sit on
+  input-port paths (inputs take a minimum delay of 0 from the mean clock arrival), and shift
+  capture from `hclk` to `core_clk` needs the difference of the trees; a delay at `hclk`'s root
+  was not tried.
+- The macro read path keeps 56 ps at SS against the 50 ps asked (63 ps in release 1.0), since the
+  routed macro clock pins came 12 ps later than release 1.0's.
+- `client_ready[0]` leaves the block 146.5 ps later at SS than in release 1.0, within its budget,
+  since its register drives its loads through a slow edge (`doc/handoff.rst`).
+- The macro gate proof leaves out a read and a write of one word at one edge, which the macro
+  leaves undefined; the bench never does it.
 - One mutant of the CI draw survives, client 4's BIST done flag raised early. It is proved not to
   change the register side (`make prove-mbist-done`), but sign-off's own proof does not finish.
 - The SRAM macros have typical views only, so every figure through a macro (macro paths, power of
