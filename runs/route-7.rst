@@ -261,7 +261,11 @@ ran from 22:01 to 22:21 UTC, beside the last own checks of ``make signoff``:
    SIGNOFF PASS gfpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every figure of ``signoff.csv`` lay within its bar, and nothing was pending (``tb/pending`` holds
-no row).
+no row). The release run was repeated on the same database from a clone of commit 9022009,
+which records route-7 and is release 1.1; it ran from 22:24 to 22:42 UTC, beside the CI run of
+that commit, and gave the same verdict, ``SIGNOFF PASS gfpm: 29 passed``, with ``lock`` 3 of 3 and
+``record`` 21 of 21. ``.ci/run`` with an empty HOME on a clean clone of 9022009 passed 6 of 6
+steps in 454 s.
 
 Stage times
 -----------
