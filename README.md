@@ -26,10 +26,9 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 | Release | Commit | Built from | Sign-off | Notes |
 |---|---|---|---|---|
 | 1.0 | d5ee2a4 | route-6: one `make signoff` from a clean clone of commit f2cd320 with an empty build folder | `SIGNOFF PASS gfpm: 27 passed` in that run; `signoff run signoff/gfpm.toml --release` on its database `SIGNOFF PASS gfpm: 29 passed` at commits 9ef3f31 and d5ee2a4, nothing pending (`runs/route-6.rst`) | Hand-off views with the early Liberty views written again from commit 9ef3f31 on the same database |
-
 | 1.1 | 9022009 | route-7: one `make signoff` from a clean clone of commit 9425ad1 with an empty build folder | `SIGNOFF PASS gfpm: 28 passed` in that run; `signoff run signoff/gfpm.toml --release` on its database `SIGNOFF PASS gfpm: 29 passed` at commits 7d09eaa and 9022009, nothing pending (`runs/route-7.rst`) | Macro clock gates; power at the workload 87.7 mW (1.0: 225.7 mW), aim of 60 mW missed (see Status) |
 
-To rebuild a release, check out its commit (`git checkout d5ee2a4`) and run `make signoff` with an
+To rebuild a release, check out its commit (`git checkout 9022009` for 1.1) and run `make signoff` with an
 empty `build/`. The flow repeats exactly at its fixed thread counts.
 
 ## Targets and results
@@ -49,7 +48,7 @@ brackets where they differ. Figures that rest on the macros' typical-only views 
 | Start latency | at most 12 cycles | 9 cycles | bench `+test=start_latency`, route-7 |
 | BIST | March C- on 24 macros within 10,000 cycles | 1,284 cycles, through the macro clock gates; a planted fault is reported on its own macro only, on RTL and netlists | bench `+test=mbist`, `+test=mbist_fault`, route-7 |
 | Scan | 16 chains within 5% | 16 chains of 546 flops; all shift exactly in the final netlist | `make check-scan`, route-7 |
-| Utilization | 53% at RTL freeze | 52.7% of the core at synthesized area, 60.7% routed (60.5%) | `doc/spec.rst`, finish log of route-7 |
+| Utilization | 53% at RTL freeze | 52.7% of the core at synthesized area at RTL freeze; 60.7% routed (60.5%) | `doc/spec.rst`; finish log of route-7 |
 | Port registers | within 30 ps of their mean arrival | 21.8 ps at SS, 18.6 ps at FF (22.8, 16.8) | `make check-clocks`, route-7 |
 | IR drop | at most 3% per rail | 0.653% on VDD, 0.695% on VSS (1.638%, 1.788%) | `signoff` ir, route-7 |
 | Power | no limit in the specification; release 1.1 aimed at 60 mW at the workload | 87.7 mW on the workload at TT (225.7), of which 56.0 mW is the fixed per-macro allowance and 10.8 mW the macros by their typical views (estimate); missed, see Status | `signoff` power, `make power-groups`, route-7 |
