@@ -231,8 +231,14 @@ order that ``make signoff`` ran them:
    register D     hclk       hclk             1         -
 
 Most of the 385 more are logic from ``core_clk`` registers, repaired by the first ECO pass (591
-buffers in ``func`` against 240 in route-6). Their paths were not read one by one, so the cause
-is not known.
+buffers in ``func`` against 240 in route-6). Counted by the register that drives them (a variant
+of ``scripts/hold_classes.tcl`` run on both final databases, not committed), they sit after the
+client data port registers ``u_sram_hi.write_data`` (298 against 76), after the descriptor
+collars' ``write_data_q`` (182 against 133) and address registers (198 against 108), and after
+the buffer collars' address registers (139 against 102), that is on the way into the collars and
+their macros. The macro clock pins of the routed tree come 12 ps later at SS and 10 ps later at
+FF than in route-6, which would explain the paths into the macros; the paths were not read one
+by one, so this is not shown.
 
 Views
 -----

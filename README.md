@@ -109,7 +109,9 @@ Open, and weaknesses found:
   restart routes that net again and ends clean. The cause was not found, and the restart stays in
   the script with its reason.
 - Hold buffers (`make hold-classes`): 3,061 in route-7 against 2,676 in route-6, mostly more on
-  logic from `core_clk` registers (1,290 against 967), whose paths were not read. 785 sit on
+  logic from `core_clk` registers (1,290 against 967), after the client data port registers and
+  the collars' registers that drive the macros; the later routed macro clock pins may explain it,
+  but the paths were not read one by one (`runs/route-7.rst`). 785 sit on
   input-port paths (inputs take a minimum delay of 0 from the mean clock arrival), and shift
   capture from `hclk` to `core_clk` needs the difference of the trees; a delay at `hclk`'s root
   was not tried.
