@@ -68,7 +68,11 @@ $(STAMPS)/global_place.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) flow/lib/global_place.tcl flow/lib/kit.tcl \
 		flow/lib/common.tcl scripts/scan_stitch.py --sections $(SETUP):DESIGN,LIBRARIES,SCAN,PLACEMENT
 
-$(STAMPS)/place.sha: $(BUILD_DIR)/3_2_scan.odb FORCE
+$(STAMPS)/spares.sha: $(BUILD_DIR)/3_2_scan.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< flow/lib/spares.tcl flow/lib/kit.tcl flow/lib/common.tcl \
+		--sections $(SETUP):DESIGN,LIBRARIES,FLOORPLAN,SPARES
+
+$(STAMPS)/place.sha: $(BUILD_DIR)/3_2_spares.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) flow/lib/place.tcl flow/lib/kit.tcl \
 		flow/lib/common.tcl --sections $(SETUP):DESIGN,LIBRARIES,SCAN,PLACEMENT
 
@@ -94,6 +98,9 @@ place: $(BUILD_DIR)/3_place.odb
 $(BUILD_DIR)/3_2_scan.odb: $(STAMPS)/global_place.sha
 	$(call timed,global_place,3_1_global_place,$(OPENROAD) flow/lib/global_place.tcl)
 	$(call timed,scan_stitch,3_2_scan_stitch,$(OPENROAD_PYTHON) scripts/scan_stitch.py)
+
+$(BUILD_DIR)/3_2_spares.odb: $(STAMPS)/spares.sha
+	$(call timed,spares,3_2_spares,$(OPENROAD) flow/lib/spares.tcl)
 
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha
 	@rm -f $(REPORTS)/3_place_global_route.*

@@ -16,7 +16,7 @@ CHECK_ENV := CHECK_ODB=$(CHECK_ODB) CHECK_LIB_DIR=$(CHECKS_LIB) CHECK_OUT=$(CHEC
 
 .PHONY: own-checks own-checks-bad check-slvt check-macro-paths check-clocks check-scan check-xcheck \
 	check-slvt-bad check-macro-paths-bad check-clocks-bad check-scan-bad check-xcheck-bad \
-	check-collision check-collision-bad collision-checks
+	check-collision check-collision-bad collision-checks check-spares check-spares-bad
 
 # RUN-TIME LIBRARY COPIES
 # SS and FF views of the three flavors, at the dates the flow reads
@@ -36,7 +36,7 @@ $(CHECKS_LIB)/.unpacked:
 # Every check runs even when an earlier one fails, and the target fails if any did.
 own-checks:
 	@failed=""; \
-	for check in check-slvt check-macro-paths check-clocks check-scan check-xcheck check-collision; do \
+	for check in check-slvt check-macro-paths check-clocks check-scan check-xcheck check-collision check-spares; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
@@ -62,6 +62,13 @@ check-clocks: $(CHECKS_LIB)/.unpacked
 check-scan:
 	@mkdir -p $(CHECKS_DIR)
 	nice python3 tests/scan/run.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(CHECKS_DIR)/scan
+
+# Every spare of the list that the laying stage wrote, and its distance to any row position
+CHECK_SPARES_LAID ?= $(FLOW_BUILD)/reports/3_2_spares.txt
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_OPENROAD_PYTHON) scripts/check_spares.py $(CHECK_ODB) --laid $(CHECK_SPARES_LAID) \
+		--out $(CHECKS_DIR)/spares.txt > $(CHECKS_DIR)/spares.log 2>&1; status=$$?; cat $(CHECKS_DIR)/spares.log; exit $$status
 
 check-xcheck:
 	@mkdir -p $(CHECKS_DIR)
@@ -144,6 +151,13 @@ check-scan-bad:
 	@python3 tests/cases/scan_bad.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CASES_DIR)/scan_bad.v
 	$(call expect_failure,scan_bad,nice python3 tests/scan/run.py $(CASES_DIR)/scan_bad.v --chains $(CHECK_CHAINS) \
 		--out $(CASES_DIR)/scan,^chain  0 length [0-9]+ scan_in\[0\] -> scan_out\[0\]: [0-9]+ of [0-9]+ bits wrong)
+
+check-spares-bad:
+	@mkdir -p $(CASES_DIR)
+	@$(CHECK_OPENROAD_PYTHON) tests/cases/spares_bad.py $(CHECK_ODB) $(CASES_DIR)/spares_bad.odb > $(CASES_DIR)/spares_bad_make.log 2>&1 \
+		|| { cat $(CASES_DIR)/spares_bad_make.log; exit 1; }
+	$(call expect_failure,spares_bad,$(CHECK_OPENROAD_PYTHON) scripts/check_spares.py $(CASES_DIR)/spares_bad.odb \
+		--laid $(CHECK_SPARES_LAID) --out $(CASES_DIR)/spares_bad.txt,^spares FAIL: 1 problems .* spare_g00_nand2_0 .NAND2x1_ASAP7_75t_L. is missing)
 
 check-xcheck-bad:
 	@mkdir -p $(CASES_DIR)

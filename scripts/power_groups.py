@@ -90,6 +90,7 @@ def main():
         fail("no activity on core_clk")
 
     macros = collections.defaultdict(lambda: collections.Counter())
+    spares = collections.Counter()
     instance_total = 0.0
     for row in open(f"{folder}/power/instances.tsv").read().splitlines()[1:]:
         fields = row.split("\t")
@@ -98,6 +99,10 @@ def main():
         name, cell = fields[0], fields[1]
         internal, switching, leakage, power = (float(v) * 1e3 for v in fields[2:])
         instance_total += power
+        if name.startswith("spare_"):
+            spares["count"] += 1
+            spares["power_mw"] += power
+            spares["leakage_mw"] += leakage
         if cell not in energies:
             continue
         entry = macros[cell]
@@ -143,6 +148,8 @@ def main():
     print(f"{'macros: leakage':46s} {leak_mw:8.2f}")
     print(f"{'macros: fixed allowance per macro (limits)':46s} {allowance_mw:8.2f}")
     print(f"{'total':46s} {total:8.2f}")
+    print(f"{'of which spare cells (' + str(spares['count']) + ')':46s} {spares['power_mw']:8.2f}")
+    print(f"{'of which spare cells, leakage':46s} {spares['leakage_mw']:8.2f}")
     print()
     print(f"{'macro class':20s} {'count':>5s} {'reads/cycle':>12s} {'writes/cycle':>13s} "
           f"{'rclk edges/cycle':>17s} {'wclk edges/cycle':>17s} {'clock pins mW':>14s}")

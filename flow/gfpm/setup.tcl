@@ -52,6 +52,20 @@ set scan_chains 16
 set scan_cell SDFHx1
 set lockup_cell DLLx1
 
+# SPARES
+# Groups of spare cells for metal-only changes, laid after global placement
+# (flow/lib/spares.tcl), one group to about 270 um2 of free core. The mix is derived in
+# doc/spec.rst.
+set spare_group_area 270
+set spare_min_width 3.0            ;# um, narrower free regions get none
+set spare_row_width 3.0            ;# um of a group's cells in one row before the next
+set spare_tie TIELOx1
+set spare_group {
+    inv0 INVx2 inv1 INVx2 buf0 BUFx2 nand2_0 NAND2x1 nor2_0 NOR2x1 nand3_0 NAND3x1
+    aoi22_0 AOI22x1 oai21_0 OAI21x1 ao22_0 AO22x1 xor2_0 XOR2x1 xnor2_0 XNOR2x1
+    flop0 SDFHx1 flop1 SDFHx1
+}
+
 # PLACEMENT
 set signal_layers M2-M7
 set clock_layers M4-M7
