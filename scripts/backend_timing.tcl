@@ -52,12 +52,60 @@ proc read_parasitics {kind spef} {
 # measures when it is read with the tree built, so parasitics come first. The SDC's
 # port loads then need the parasitics again.
 proc read_mode_constraints {mode kind spef} {
-    global sdc_dir
+    global sdc_dir corners
     set_propagated_clock [all_clocks]
     read_parasitics $kind $spef
     set ::clock_tree_built 1
+    if {[llength $corners] > 1} {
+        use_hold_corner_reference
+    }
     read_sdc $sdc_dir/$mode.sdc
     read_parasitics $kind $spef
+}
+
+# PORT BUDGET REFERENCE WITH TWO CORNERS
+# The SDC hangs every port budget on the register whose clock arrival, midway between early
+# and late, lies nearest the mean at all loaded corners together. Sign-off loads one corner at
+# a time. On route-9's first ECO database, 24 registers lay within 0.05 ps of the FF mean, with
+# early arrivals from 158.93 to 160.66 ps at FF; sign-off's FF run took the earliest of them and
+# the two-corner repair sessions one at 160.38 ps, so every port path read 1.45 ps more hold
+# slack in the repair than in sign-off. Repair sessions therefore take, of the registers within
+# 0.05 ps of the one nearest the FF mean, the one whose early FF arrival is earliest, the worst
+# that sign-off can take for hold.
+proc use_hold_corner_reference {} {
+    source [file join [file dirname [file dirname [exec readlink -f [auto_execok signoff]]]] sdc.tcl]
+    proc ::at_mean_arrival {clock} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {![dict size $means]} {
+            return [list -clock $name]
+        }
+        set ranked {}
+        dict for {pin corners} $pins {
+            set vertex [lindex [$pin vertices] 0]
+            set rising [::clock_arrival::at_vertex $vertex rise 1]
+            if {![dict exists $rising $name]} {
+                continue
+            }
+            set hold_off [expr {abs([dict get $rising $name FF] - [dict get $means FF])}]
+            lappend ranked [list $hold_off [sta::get_full_name $pin] $vertex $pin]
+        }
+        if {![llength $ranked]} {
+            error "port reference: $name reaches no register upright"
+        }
+        set nearest [lindex [lsort -real -index 0 $ranked] 0 0]
+        set candidates {}
+        foreach entry $ranked {
+            lassign $entry hold_off label vertex pin
+            if {$hold_off <= $nearest + 0.05e-12} {
+                set early [dict get [::clock_arrival::edges $vertex rise min] [list $name FF rise]]
+                lappend candidates [list $early $label $pin]
+            }
+        }
+        lassign [lindex [lsort -real -index 0 [lsort -index 1 $candidates]] 0] early label pin
+        puts [format "port reference: %s at %s of %d within 0.05 ps of the FF mean, early at FF %.2f ps" \
+            $name $label [llength $candidates] [expr {$early * 1e12}]]
+        return [list -clock $name -reference_pin $pin]
+    }
 }
 
 # ELECTRICAL REPAIR

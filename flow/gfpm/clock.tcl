@@ -54,16 +54,17 @@ set hclk_root_max_stages 16
 # REPAIR AFTER THE TREE
 # Hold is repaired at both corners with a margin, because the flat sign-off timer and
 # the extracted wires read hold a few picoseconds worse than the placement estimate.
-# The ECO repairs to the same 5 ps. Release 1.1 gave it 10 ps, since its new cells are timed
-# on estimated wires; but its second pass repairs on the extraction of the first, and on
-# route-7's final database this flow's timer on the final extraction gave the ten worst hold
-# endpoints of sign-off's own func report at FF within 0.05 ps of sign-off's slack. On route-7's
-# routed extraction 604 endpoints in func at FF read 5 to 10 ps, above the target of every earlier
-# repair, and the 10 ps target buffered them again (runs/route-8.rst). 5 ps also leaves the 4 to
-# 6 ps by which a parent's flat timing reads hold inside a block worse than the block alone.
+# The ECO repairs to 7 ps, so that the block keeps 6 ps at FF for the 4 to 6 ps by which a
+# parent's flat timing reads hold inside a block worse than the block alone. In route-9 the
+# ECO's second pass read every endpoint at 5 ps or more, while sign-off read 3.8 ps on port
+# paths, because the two-corner sessions hung the port budgets on another register than
+# sign-off's FF run (scripts/backend_timing.tcl, use_hold_corner_reference). With that fixed,
+# a two-corner session read the same 3.82 ps as sign-off on route-9's first ECO database, and
+# the second pass's detailed route moved no endpoint under 10 ps by more than 0.73 ps, which 1 ps above
+# 6 ps covers.
 set setup_margin_ps 10
 set hold_margin_ps 5
-set eco_hold_margin_ps 5
+set eco_hold_margin_ps 7
 
 # The specification keeps 50 ps of setup slack on functional paths into and out of the
 # macros. Repair sessions give the clock pins that capture those paths the SDC's 25 ps
