@@ -60,8 +60,8 @@ set hclk_root_max_stages 16
 # paths, because the two-corner sessions hung the port budgets on another register than
 # sign-off's FF run (scripts/backend_timing.tcl, use_hold_corner_reference). With that fixed,
 # a two-corner session read the same 3.82 ps as sign-off on route-9's first ECO database, and
-# the second pass's detailed route moved no endpoint under 10 ps by more than 0.73 ps, which 1 ps above
-# 6 ps covers.
+# the second pass's detailed route moved no endpoint under 10 ps by more than 0.73 ps, which
+# 1 ps above 6 ps covers.
 set setup_margin_ps 10
 set hold_margin_ps 5
 set eco_hold_margin_ps 7
