@@ -144,7 +144,7 @@ ci-signoff:
 # The README's test command. The steps run side by side, each in its own make and into its own
 # log in build/gfpm/ci, and the summary line counts them. Each database of the flow is built
 # once, before the steps that read it, so that no two makes build the same stage.
-CI_STEPS := model ci-signoff ci-flow early check-floorplan check-floorplan-bad collision-checks
+CI_STEPS := model ci-signoff ci-flow early check-floorplan check-floorplan-bad collision-checks spare-checks
 CI_DIR := $(BUILD_DIR)/ci
 
 # Cores by step. The flow's sessions and the flow checks take the six threads of the setup, and
@@ -172,7 +172,7 @@ $(CI_DIR)/placed: $(CI_DIR)/stitched
 
 # STEPS
 $(CI_DIR)/ci-flow: $(CI_DIR)/stitched
-$(CI_DIR)/early $(CI_DIR)/check-floorplan $(CI_DIR)/check-floorplan-bad: $(CI_DIR)/placed
+$(CI_DIR)/early $(CI_DIR)/check-floorplan $(CI_DIR)/check-floorplan-bad $(CI_DIR)/spare-checks: $(CI_DIR)/placed
 $(addprefix $(CI_DIR)/,$(CI_STEPS)):
 	$(call ci_run,$(@F),$(@F))
 

@@ -16,7 +16,7 @@ CHECK_ENV := CHECK_ODB=$(CHECK_ODB) CHECK_LIB_DIR=$(CHECKS_LIB) CHECK_OUT=$(CHEC
 
 .PHONY: own-checks own-checks-bad check-slvt check-macro-paths check-clocks check-scan check-xcheck \
 	check-slvt-bad check-macro-paths-bad check-clocks-bad check-scan-bad check-xcheck-bad \
-	check-collision check-collision-bad collision-checks check-spares check-spares-bad
+	check-collision check-collision-bad collision-checks check-spares check-spares-bad spare-checks
 
 # RUN-TIME LIBRARY COPIES
 # SS and FF views of the three flavors, at the dates the flow reads
@@ -151,6 +151,8 @@ check-scan-bad:
 	@python3 tests/cases/scan_bad.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CASES_DIR)/scan_bad.v
 	$(call expect_failure,scan_bad,nice python3 tests/scan/run.py $(CASES_DIR)/scan_bad.v --chains $(CHECK_CHAINS) \
 		--out $(CASES_DIR)/scan,^chain  0 length [0-9]+ scan_in\[0\] -> scan_out\[0\]: [0-9]+ of [0-9]+ bits wrong)
+
+spare-checks: check-spares check-spares-bad
 
 check-spares-bad:
 	@mkdir -p $(CASES_DIR)
