@@ -52,13 +52,11 @@ proc read_parasitics {kind spef} {
 # measures when it is read with the tree built, so parasitics come first. The SDC's
 # port loads then need the parasitics again.
 proc read_mode_constraints {mode kind spef} {
-    global sdc_dir corners
+    global sdc_dir
     set_propagated_clock [all_clocks]
     read_parasitics $kind $spef
     set ::clock_tree_built 1
-    if {[llength $corners] > 1} {
-        use_hold_corner_reference
-    }
+    use_hold_corner_reference
     read_sdc $sdc_dir/$mode.sdc
     read_parasitics $kind $spef
 }
@@ -74,10 +72,14 @@ proc read_mode_constraints {mode kind spef} {
 # that sign-off can take for hold.
 proc use_hold_corner_reference {} {
     source [file join [file dirname [file dirname [exec readlink -f [auto_execok signoff]]]] sdc.tcl]
+    if {[info commands ::one_corner_mean_arrival] ne ""} {
+        rename ::one_corner_mean_arrival {}
+    }
+    rename ::at_mean_arrival ::one_corner_mean_arrival
     proc ::at_mean_arrival {clock} {
         lassign [::clock_arrival::measure $clock] name pins means
-        if {![dict size $means]} {
-            return [list -clock $name]
+        if {![dict exists $means SS] || ![dict exists $means FF]} {
+            return [::one_corner_mean_arrival $clock]
         }
         set ranked {}
         dict for {pin corners} $pins {
