@@ -38,6 +38,7 @@ all: place report
 -include scripts/checks.mk
 -include flow/backend.mk
 -include flow/views.mk
+-include flow/metal_eco.mk
 
 # RUN-TIME LIBRARY COPIES
 $(LIB_COPIES):
