@@ -143,3 +143,21 @@ hold-paths:
 		$(REPORT_OPENROAD) scripts/hold_paths.tcl > $(HOLD_PATHS).log 2>&1 || { tail -n 20 $(HOLD_PATHS).log; exit 1; }
 	@$(PYTHON) scripts/hold_path_classes.py $(HOLD_PATHS).tsv > $(HOLD_PATHS).txt
 	@grep '^hold_paths:' $(HOLD_PATHS).log; sed -n '1,/^$$/p' $(HOLD_PATHS).txt
+
+# Register clock pins of a stage: arrivals by clock with macros and clock gates apart, and the
+# latest and earliest registers with their clock paths from the port (scripts/clock_pins.tcl).
+# A stage without a SPEF (4_cts) needs CLOCK_PARASITICS=placement CLOCK_BEFORE=none.
+CLOCK_STAGE ?= 6_final
+CLOCK_MODE ?= func
+CLOCK_CORNER ?= SS
+CLOCK_PARASITICS ?= extracted
+CLOCK_COUNT ?= 10
+CLOCK_BEFORE ?= 5_1_grt
+CLOCK_PINS = $(REPORTS)/$(CLOCK_STAGE)_clock_pins_$(CLOCK_MODE)_$(CLOCK_CORNER)
+.PHONY: clock-pins
+clock-pins:
+	@mkdir -p $(REPORTS)
+	@CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$(CLOCK_MODE) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+		CLOCK_COUNT=$(CLOCK_COUNT) CLOCK_BEFORE=$(CLOCK_BEFORE) CLOCK_OUT=$(CLOCK_PINS) BACKEND_THREADS=2 \
+		$(REPORT_OPENROAD) scripts/clock_pins.tcl > $(CLOCK_PINS).log 2>&1 || { tail -n 20 $(CLOCK_PINS).log; exit 1; }
+	@grep '^clock_pins:' $(CLOCK_PINS).log; sed -n '1,/^$$/p' $(CLOCK_PINS).txt

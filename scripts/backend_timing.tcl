@@ -249,6 +249,7 @@ proc split_wide_clock_leaves {span_limit buffer_cell} {
 # registers' centroid, driving them all, so the long wire has one load. Slews are read in the
 # session as it stands (the ECO reads the routed extraction, at SS and FF).
 proc buffer_slow_clock_leaves {slew_limit_ps buffer_cell} {
+    set moved 0
     set time_ps [expr {[sta::unit_scale time] * 1e12}]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set pins_of [dict create]
@@ -284,6 +285,27 @@ proc buffer_slow_clock_leaves {slew_limit_ps buffer_cell} {
         }
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+        # A leaf buffer that drives nothing but these registers moves to them, which shortens
+        # the leaf without the second stage that a new buffer would add.
+        set net [[ord::get_db_block] findNet $name]
+        set driver NULL
+        set other_loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![$iterm isClocked]} {
+                incr other_loads
+            }
+        }
+        if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]] && !$other_loads
+                && [llength [$net getBTerms]] == 0} {
+            $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            puts [format "clock leaf: %s reaches %.1f ps at its slowest clock pin, its driver %s moved to its %d register pins" \
+                $name $slew [$driver getName] [llength $loads]]
+            incr moved
+            continue
+        }
         set buffer_name "clkslow_[string map {\\ {} [ _ ] _ . _ / _} $name]"
         insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell $buffer_cell \
             -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
@@ -291,7 +313,7 @@ proc buffer_slow_clock_leaves {slew_limit_ps buffer_cell} {
             $name $slew [llength $loads]]
         incr count
     }
-    puts "clock leaf: $count buffers for slow leaves"
+    puts "clock leaf: $moved drivers moved and $count buffers added for slow leaves"
 }
 
 proc clone_clock_gates_by_region {span_limit} {

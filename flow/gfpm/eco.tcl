@@ -52,11 +52,12 @@ if {$mode in $setup_modes} {
 repair_timing -hold -hold_margin [expr {$eco_hold_margin_ps * 1e-12 / $time_unit}]
 
 # LEGALIZATION
-# Cells that kept their master are locked, so that only new and resized cells move.
+# Cells that kept their master and place are locked, so that only new, resized and moved
+# cells move.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
     }
 }
