@@ -28,7 +28,7 @@ timed = @mkdir -p $(LOGS) $(REPORTS); start=$$(date +%s); \
 	$(3) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
-.PHONY: all synth floorplan place report image route-estimate early ci-flow ci-signoff test signoff clean-flow FORCE
+.PHONY: all synth floorplan place report image spares-image route-estimate early ci-flow ci-signoff test signoff clean-flow FORCE
 all: place report
 
 -include tb/bench.mk
@@ -122,6 +122,15 @@ image: $(REPORTS)/3_place.png
 $(REPORTS)/%.png: $(BUILD_DIR)/%.odb flow/lib/image.tcl scripts/layout_image.py
 	$(call timed,image,$*_image,STAGE=$* $(OPENROAD) flow/lib/image.tcl \
 		&& $(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/$*.def $@ $(LEF_FILES))
+
+# The spare cells over the final layout, from the spare check's list of their places
+spares-image: $(REPORTS)/6_final_spares.png
+$(REPORTS)/6_final_spares.png: $(BUILD_DIR)/6_final.odb scripts/check_spares.py scripts/layout_image.py
+	$(call timed,spares_image,6_final_spares_image,STAGE=6_final $(OPENROAD) flow/lib/image.tcl \
+		&& $(OPENROAD_PYTHON) scripts/check_spares.py $< --laid $(REPORTS)/3_2_spares.txt \
+			--out $(REPORTS)/6_final_spares.txt --marks $(REPORTS)/6_final_spares_marks.txt \
+		&& $(PYTHON_EXE) scripts/layout_image.py --marks $(REPORTS)/6_final_spares_marks.txt \
+			$(BUILD_DIR)/6_final.def $@ $(LEF_FILES))
 
 # Trial global route of the placed design, for congestion and routed-wire timing
 route-estimate: $(REPORTS)/3_place_timing.txt

@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--laid", type=Path, required=True, help="the spare list of the laying stage")
     parser.add_argument("--used", default="", help="spares that a metal-only change has connected, by comma")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--marks", type=Path, help="writes each spare's centre and kind, for a picture")
     args = parser.parse_args()
 
     for path in (args.odb, args.laid):
@@ -100,6 +101,9 @@ def main():
             elif net is not None:
                 problems.append(f"{name}/{mterm.getName()} drives {net_name}")
 
+    if args.marks:
+        args.marks.write_text("".join(f"{x:.3f} {y:.3f} {kind}\n" for kind, points in sorted(by_kind.items())
+                                      if kind != "tie" for x, y in points))
     counts = {}
     for _, master, *_ in laid:
         counts[master] = counts.get(master, 0) + 1

@@ -17,7 +17,16 @@ STYLE = {
     "OUTLINE": ("#000000", 1),
 }
 
-definition, image, *lefs = sys.argv[1:]
+# With a marks file (x y kind per line, um), cells turn grey and each mark is drawn as a square
+# of 1.6 um around its point: flops in red, gates in black.
+MARK_STYLE = {"MARK_FLOP": "#e01010", "MARK_GATE": "#000000"}
+GREY = "#c8c8c8"
+
+arguments = sys.argv[1:]
+marks = None
+if arguments[0] == "--marks":
+    marks, arguments = arguments[1], arguments[2:]
+definition, image, *lefs = arguments
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
@@ -28,11 +37,24 @@ view.load_layout(definition, options, "", True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 layout = view.cellview(0).layout()
+if marks:
+    top = view.cellview(0).cell
+    half = int(0.8 / layout.dbu)
+    for line in open(marks).read().splitlines():
+        x, y, kind = line.split()
+        layer = layout.layer(db.LayerInfo("MARK_FLOP" if kind == "flop" else "MARK_GATE"))
+        cx, cy = int(float(x) / layout.dbu), int(float(y) / layout.dbu)
+        top.shapes(layer).insert(db.Box(cx - half, cy - half, cx + half, cy + half))
+    view.add_missing_layers()
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current()
     name = layout.get_info(properties.layer_index()).name if properties.layer_index() >= 0 else ""
     style = STYLE.get(name)
+    if marks and name in MARK_STYLE:
+        style = (MARK_STYLE[name], 0)
+    elif marks and name.endswith("VTN.OBS"):
+        style = (GREY, 0)
     properties.visible = style is not None
     if style:
         properties.fill_color = properties.frame_color = int(style[0][1:], 16)
