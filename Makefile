@@ -67,13 +67,16 @@ $(STAMPS)/floorplan.sha: $(BUILD_DIR)/1_synth.v FORCE
 
 $(STAMPS)/global_place.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) flow/lib/global_place.tcl flow/lib/kit.tcl \
-		flow/lib/common.tcl scripts/scan_stitch.py --sections $(SETUP):DESIGN,LIBRARIES,SCAN,PLACEMENT
+		flow/lib/common.tcl --sections $(SETUP):DESIGN,LIBRARIES,SCAN,PLACEMENT
 
-$(STAMPS)/spares.sha: $(BUILD_DIR)/3_2_scan.odb FORCE
+$(STAMPS)/spares.sha: $(BUILD_DIR)/3_1_global_place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< flow/lib/spares.tcl flow/lib/kit.tcl flow/lib/common.tcl \
 		--sections $(SETUP):DESIGN,LIBRARIES,FLOORPLAN,SPARES
 
-$(STAMPS)/place.sha: $(BUILD_DIR)/3_2_spares.odb FORCE
+$(STAMPS)/scan_stitch.sha: $(BUILD_DIR)/3_2_spares.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< scripts/scan_stitch.py --sections $(SETUP):DESIGN,LIBRARIES,SCAN
+
+$(STAMPS)/place.sha: $(BUILD_DIR)/3_2_scan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) flow/lib/place.tcl flow/lib/kit.tcl \
 		flow/lib/common.tcl --sections $(SETUP):DESIGN,LIBRARIES,SCAN,PLACEMENT
 
@@ -96,12 +99,15 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 
 # PLACEMENT
 place: $(BUILD_DIR)/3_place.odb
-$(BUILD_DIR)/3_2_scan.odb: $(STAMPS)/global_place.sha
+# The spares are laid ahead of the scan stitch, so that their flops join the chains.
+$(BUILD_DIR)/3_1_global_place.odb: $(STAMPS)/global_place.sha
 	$(call timed,global_place,3_1_global_place,$(OPENROAD) flow/lib/global_place.tcl)
-	$(call timed,scan_stitch,3_2_scan_stitch,$(OPENROAD_PYTHON) scripts/scan_stitch.py)
 
 $(BUILD_DIR)/3_2_spares.odb: $(STAMPS)/spares.sha
 	$(call timed,spares,3_2_spares,$(OPENROAD) flow/lib/spares.tcl)
+
+$(BUILD_DIR)/3_2_scan.odb: $(STAMPS)/scan_stitch.sha
+	$(call timed,scan_stitch,3_2_scan_stitch,$(OPENROAD_PYTHON) scripts/scan_stitch.py)
 
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha
 	@rm -f $(REPORTS)/3_place_global_route.*
@@ -217,7 +223,7 @@ signoff: gds views
 
 # Removes this flow's stages only; later stages in the same folder are left alone
 clean-flow:
-	rm -rf $(addprefix $(STAMPS)/,synth.sha floorplan.sha global_place.sha place.sha report.sha) $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_*.odb $(BUILD_DIR)/3_*.odb \
+	rm -rf $(addprefix $(STAMPS)/,synth.sha floorplan.sha global_place.sha spares.sha scan_stitch.sha place.sha report.sha) $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_*.odb $(BUILD_DIR)/3_*.odb \
 		$(BUILD_DIR)/3_place.v $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/3_place.def
 
 FORCE:

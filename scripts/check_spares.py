@@ -91,10 +91,14 @@ def main():
             if kind == "tie":
                 if net_name != low:
                     problems.append(f"{name}/{mterm.getName()} drives {net_name}, not {low}")
-            elif mterm.getIoType() == "INPUT" and mterm.getName() == "CLK":
+            elif flop and mterm.getName() in ("CLK", "SI", "SE"):
+                # The flops are on the clock and on a scan chain like any other flop
                 drivers = [i for i in net.getITerms() if i.isOutputSignal()] if net else []
-                if not drivers and not (net and net.getBTerms()):
-                    problems.append(f"{name}/CLK is on no driven clock net")
+                if net_name == low or (not drivers and not (net and net.getBTerms())):
+                    problems.append(f"{name}/{mterm.getName()} is on no driven net ({net_name})")
+            elif flop and mterm.getName() == "QN":
+                if net is None:
+                    problems.append(f"{name}/QN is on no scan chain")
             elif mterm.getIoType() == "INPUT":
                 if net_name != low:
                     problems.append(f"{name}/{mterm.getName()} is on {net_name}, not {low}")
@@ -150,7 +154,7 @@ def main():
         for problem in problems[:20]:
             print(f"spares: {problem}")
         fail(f"{len(problems)} problems with the {len(laid)} spares of {args.laid.name}, first: {problems[0]}")
-    print(f"spares PASS: {len(laid)} of {len(laid)} in place, tied and unconnected"
+    print(f"spares PASS: {len(laid)} of {len(laid)} in place, tied and unconnected but for the flops' clock and scan"
           + (f", {len(used)} used" if used else ""))
 
 

@@ -6,7 +6,7 @@ import odb
 from flow_settings import BUILD_DIR, cell, setting
 
 db = odb.dbDatabase.create()
-odb.read_db(db, str(BUILD_DIR / "3_1_global_place.odb"))
+odb.read_db(db, str(BUILD_DIR / "3_2_spares.odb"))
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 chain_count = int(setting("scan_chains"))

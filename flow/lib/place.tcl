@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-read_stage 3_2_spares $slow_corner
+read_stage 3_2_scan $slow_corner
 read_sdc $sdc_dir/func.sdc
 apply_dont_use
 set_wire_parasitics

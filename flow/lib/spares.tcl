@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $build_dir/3_2_scan.odb
+read_db $build_dir/3_1_global_place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -163,6 +163,15 @@ proc row_at {y} {
     return $best
 }
 
+# SCAN ENABLE OF THE SPARE FLOPS
+# The spare flops are laid ahead of the scan stitch, which puts them on the chains like every
+# other flop: their SE takes scan_en here and their SI the chain there, and only D stays tied.
+set scan_enable_port [$block findBTerm scan_en]
+if {$scan_enable_port eq "NULL" || [$scan_enable_port getNet] eq "NULL"} {
+    error "spares: the database has no connected scan_en port"
+}
+set scan_enable [$scan_enable_port getNet]
+
 # SPARE GROUPS
 # The cells of a group go side by side over a few rows at the group's site, on top of the
 # placed logic. Detailed placement then legalizes them with the logic around them.
@@ -207,6 +216,8 @@ foreach site $sites {
             } elseif {[$mterm getIoType] eq "INPUT"} {
                 if {[$mterm getName] eq "CLK"} {
                     $iterm connect $clock
+                } elseif {[$mterm getName] eq "SE"} {
+                    $iterm connect $scan_enable
                 } else {
                     $iterm connect $low
                 }
