@@ -165,7 +165,7 @@ proc row_at {y} {
 
 # SCAN ENABLE OF THE SPARE FLOPS
 # The spare flops are laid ahead of the scan stitch, which puts them on the chains like every
-# other flop: their SE takes scan_en here and their SI the chain there, and only D stays tied.
+# other flop: their SE takes scan_en here and their SI the chain there, and only D is tied.
 set scan_enable_port [$block findBTerm scan_en]
 if {$scan_enable_port eq "NULL" || [$scan_enable_port getNet] eq "NULL"} {
     error "spares: the database has no connected scan_en port"
@@ -218,6 +218,8 @@ foreach site $sites {
                     $iterm connect $clock
                 } elseif {[$mterm getName] eq "SE"} {
                     $iterm connect $scan_enable
+                } elseif {[$mterm getName] eq "SI"} {
+                    # left open for the stitch, which cannot take a pin off the dont_touch tie net
                 } else {
                     $iterm connect $low
                 }
