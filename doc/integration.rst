@@ -190,7 +190,7 @@ Test
      - 0
      - 0.889 and 2.0 ns, started by a register write
 
-Scan uses 16 chains of 546 flops, each from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
+Scan uses 16 chains of 553 or 554 flops, the 120 spare flops among them, each from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
 (``SDFHx1``) drive the chain from their inverted output. Chains that hold ``hclk`` flops begin
 with them, and a ``DLLx1`` lockup latch sits where the chain passes to ``core_clk`` flops.
 Synchronizer stages are not on the chains. After the clock tree each chain visits its
@@ -257,3 +257,29 @@ What changed for the parent in release 1.2
 * The macro models stop a simulation on a read and a write of one word at one edge after reset;
   a parent's gate-level run with the models sees the check too, and a shift simulation turns it
   off with ``+macro_collision_off``.
+
+What changed for the parent in release 1.3 (in progress)
+--------------------------------------------------------
+
+Release 1.3 is not yet signed off (README, Status); the figures below are from route-12
+(``runs/route-12.rst``).
+
+* Hold: sign-off's worst hold slack is +7.0 ps at FF in ``func`` and ``shift`` and +7.2 ps in ``bist``
+  (route-12; route-13 +7.1 ps), against +3.8 ps in release 1.2. A parent may
+  take at least +6 ps of hold slack on every path inside the block in ``func``, ``shift`` and
+  ``bist`` at SS and FF as the block's own sign-off reads it, which covers the 4 to 6 ps by which a
+  flat timing of the mapper reads hold inside a block worse than the block alone. It does not cover
+  more than that: a parent that reads a path inside the block under +0 ps should read it flat.
+* Spare cells: 60 groups of 14 cells (a tie, two inverters, a buffer, NAND2, NOR2, NAND3, AOI22,
+  OAI21, AO22, XOR2, XNOR2 and two scan flops) stand over the whole core for changes in metal only
+  (``doc/spec.rst``, Spare cells). They are in the abstract's obstructions, the netlist view and the
+  SPEF like any cell. Their inputs are tied low, so they switch nothing; the 120 spare flops are on
+  ``core_clk`` and on the scan chains, and take 0.17 mW at the workload with the rest of the
+  spares (sign-off's power, 87.7 mW in release 1.2, reads 88.0 mW in route-12).
+* Scan: the chains hold the spare flops too, 553 or 554 flops each (546 before), and the test
+  description is written again from the final database (``doc/gfpm_test_pins.txt``). A pattern
+  set for release 1.2 does not fit release 1.3.
+* Clock: sign-off's register skew fell from 98.6 to 61.2 ps in route-12 (registers from 265.7 to
+  326.8 ps at SS, mean 289.9 ps), since a slow leaf's buffer is now moved to its registers.
+* Nothing in the abstract's pins or outline: ``gfpm.lef`` keeps release 1.2's 190.08 by 118.8 um
+  outline and pins; the views of release 1.3 are not yet written from a signed-off database.

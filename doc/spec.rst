@@ -153,8 +153,9 @@ The tree is built by the flow (``flow/lib/cts.tcl``, settings in ``flow/gfpm/clo
   clock's mean at SS are resized, which leaves 10 ps of the 30 ps window to the routed wires.
 * After detailed routing, a leaf net whose registers spread over more than 40 um is split by
   location, with a BUFx8 beside each group, and a leaf whose slowest register clock pin reads over
-  55 ps at SS on the routed extraction gets a BUFx8 at its registers' centroid (the limit is 60 ps
-  at TT).
+  55 ps at SS on the routed extraction is mended (the limit is 60 ps at TT): its BUF is moved to
+  its registers' centroid where it drives nothing else, and otherwise a BUFx8 is added there
+  (release 1.3; route-9's added stage made its ten latest registers, ``runs/route-12.rst``).
 * The scan chains are reordered along the tree: each chain visits its leaf nets in the tree's
   order, so that a shift path from one leaf to the next parts as low in the tree as the chain
   allows, and keeps its stitched first and last flops.
@@ -454,7 +455,8 @@ Scan
 ^^^^
 
 Synthesis maps 8,746 flops, of which 10 are synchronizer stages that stay off the chains. The other
-8,736 form 16 chains of 546 flops each, within the 5% that the specification allows.
+8,736 and, since release 1.3, the 120 spare flops form 16 chains of 553 or 554 flops (546 each
+before), within the 5% that the specification allows.
 
 Size
 ^^^^
@@ -482,6 +484,79 @@ Size
 The plan's estimate of 8,000 um2 of cells was high: synthesis gives 5,896 um2, so the outline is
 smaller than the plan's 200 by 125 um. After the clock tree, hold repair and the ECO passes the
 routed block holds 50,080 standard cells, so the planned size of 50,000 stands.
+
+Spare cells
+^^^^^^^^^^^
+
+Release 1.3 lays spare cells so that a later change of function can be made in metal only, on the
+released database (``flow/lib/spares.tcl``, settings under ``SPARES`` in ``flow/gfpm/setup.tcl``).
+
+* Mix. A group holds a ``TIELOx1`` and 13 spares: two ``INVx2``, a ``BUFx2``, ``NAND2x1``,
+  ``NOR2x1``, ``NAND3x1``, ``AOI22x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1``, ``XNOR2x1`` and two
+  ``SDFHx1``, all LVT, the block's flavor for logic. The kit has no 2:1 multiplexer; an ``AO22``
+  with one of the inverters makes one, and the ``NAND2``, ``NOR2`` and inverters give any small
+  gate. The inverters and flops come twice, since a fix most often inverts or retimes a signal.
+* Count. 60 groups, 840 cells, 720 of them spares: 1.7% of the 48,000 or so standard cells of the
+  routed block, 122.5 um2 at placement.
+* Spacing. The stage cuts the core, less the macros and their halos, into free regions (19 of
+  them) and gives each region one group for every 270 um2 of its area (a region narrower than 3 um
+  gets none), on a grid of the region's own shape. The groups are laid on the global placement
+  and legalized with the logic by detailed placement.
+* Ties. Every input of a combinational spare sits on its group's tie net ``spare_gNN_low``; the
+  cells and the tie net are ``dont_touch``, so that no repair or tree step takes them.
+* Flops. The spare flops are free of ``dont_touch`` (the tree builder stops on a ``dont_touch``
+  flop). Their clock pin takes the ungated root of the clock of the register nearest the group, so
+  that the tree builder gives them a leaf like any other register and a change can use them
+  without a new clock connection; all 120 are on ``core_clk``. They are laid ahead of the scan
+  stitch, so that they join the chains as the specification asks of every flop but the
+  synchronizer stages: SE on ``scan_en``, SI and QN on a chain, and only D tied low.
+* Names. ``spare_gNN_<kind>`` (``inv0``, ``inv1``, ``buf0``, ``nand2_0``, ``nor2_0``, ``nand3_0``,
+  ``aoi22_0``, ``oai21_0``, ``ao22_0``, ``xor2_0``, ``xnor2_0``, ``flop0``, ``flop1``), listed with
+  their masters and sites in ``reports/3_2_spares.txt`` of the build.
+* Check. ``make check-spares`` counts every spare of that list in a database with its master,
+  placement, ties and ``dont_touch``, and measures the distances below; ``make signoff`` runs it on
+  the final database, and ``make check-spares-bad`` removes one spare and sees it fail. CI runs both
+  on the placed design.
+* Use. ``make metal-eco ECO_VARIANT=NAME`` rewires spares on the final database from a patch
+  (``flow/gfpm/patches/NAME.eco``), routes only the nets it touched, and refuses any instance added,
+  removed, resized or moved; ``signoff/gfpm_eco.toml`` judges the variant with ``[frozen]``
+  against the base.
+
+Distances to the nearest spare of each kind, Manhattan, from every fourth row at every 2.16 um
+(6,430 row positions), and from the cells of each unit, in the final database of route-12
+(``make check-spares``; route-12's spare flops were still off the chains, which moves no spare):
+
+.. code-block:: text
+
+   kind     spares   mean    max        unit            cells   mean    max  kind at max
+   ao22         60    8.0   18.5        AHB registers    1576    7.6   17.1  nor2
+   aoi22        60    8.2   19.7        AHB interface      22    8.9   14.8  oai21
+   buf          60    8.0   18.3        scheduler         466    7.9   17.3  nor2
+   flop        120    7.3   18.8        header unit        56    6.6   14.8  buf
+   inv         120    7.5   20.1        packer            164    8.2   16.5  nor2
+   nand2        60    8.1   19.1        prefetch         1720    8.4   19.8  aoi22
+   nand3        60    8.1   20.5        client 0          428    7.6   20.1  ao22
+   nor2         60    8.1   20.5        client 1          427    7.3   20.2  ao22
+   oai21        60    8.3   19.8        client 2          427    8.0   23.1  oai21
+   xnor2        60    8.1   20.1        client 3          427    7.2   20.4  xor2
+   xor2         60    8.0   19.3        client 4          430    8.1   19.9  inv
+                                        client 5          428    7.2   20.0  xor2
+                                        client 6          428    7.7   23.2  oai21
+                                        client 7          428    6.7   21.3  buf
+
+A unit's mean is over the kinds, and its max the worst kind's. The floorplan fences no unit, so a
+unit's region is where its own cells were placed. No row position is more than 20.5 um from a spare
+of any kind, and no cell of a unit more than 23.2 um.
+
+Hold margin for the parent
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A parent's flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so release
+1.3 aims at +6 ps of sign-off hold slack in every mode at SS and FF. The ECO repairs hold to 7 ps
+(``eco_hold_margin_ps``), since its last detailed route moved endpoints by up to 0.73 ps in
+route-9, and its two-corner sessions hang the port budgets on the register that sign-off's FF run
+can pick with the earliest early arrival (``runs/route-12.rst``). No constraint, uncertainty,
+derate or budget was eased for it.
 
 Unit interfaces
 ---------------

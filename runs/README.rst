@@ -147,6 +147,33 @@ clocks.
      - 0 router, sign-off drc and lvs pass
      - 12,641 (60%)
      - 47,631
+   * - `route-10, route-11 <route-12.rst>`_
+     - spares, hold margin, slow-leaf fix; route-10 stopped in global placement, route-11 ended with its machine in the second ECO pass
+     - -86.7 at detailed route, +10.2 after the first ECO pass (route-11)
+     - not recorded
+     - second ECO pass started at +6.80 func, +2.81 shift (route-11)
+     - not recorded
+     - not routed to the end
+     - not recorded
+     - not recorded
+   * - `route-12 <route-12.rst>`_
+     - one ``make signoff`` from a clean clone: SIGNOFF PASS (28 passed), spare flops off the scan chains
+     - +8.7 / +8.7 (extracted, propagated clocks)
+     - 0 / 0
+     - met at SS and FF in every mode, worst +7.0
+     - global route 0
+     - 0 router, sign-off drc and lvs pass
+     - 12,778 (60%)
+     - 48,655
+   * - `route-13 <route-12.rst>`_
+     - spare flops on the chains; one ``make signoff`` from a clean clone: SIGNOFF FAIL, setup -2.4 ps on two endpoints
+     - -2.4 / -2.4 (extracted, propagated clocks)
+     - -2.7 / -2.7
+     - met at SS and FF in every mode, worst +7.1
+     - global route 0
+     - 0 router, sign-off drc and lvs pass
+     - 12,796 (60%)
+     - not counted
 
 Area is that of the cells and macros as placed, with the utilization of the core in parentheses.
 Cells excludes taps, end caps and macros. The placement overflow is the global placer's final density
@@ -184,6 +211,10 @@ overflow. The trial global route of place-2 and the flow's own checks are descri
 * `route-9.rst <route-9.rst>`_: release 1.2, route-8 with its three fixes: the run of record by one
   ``make signoff`` from a clean clone (SIGNOFF PASS, 1,274 hold buffers against 3,061), figures
   beside route-7's, and the release run.
+* `route-12.rst <route-12.rst>`_: release 1.3 in progress: why route-9's second ECO pass ended
+  under target and the fix, the late registers of route-9 and the fix, route-10 and route-11 (not
+  ended), route-12 (SIGNOFF PASS, hold +7.0 ps, skew 61.2 ps, spare flops off the chains), the metal-only ECO
+  trial on it (``frozen`` PASS), and route-13 (spare flops chained; setup -2.4 ps on two endpoints).
 * `flow-checks.rst <flow-checks.rst>`_: the checks that CI runs on the placed design, each seen to
   fail on a damaged input, and the clock gates that the flow's timer cannot pass in ``bist``.
 

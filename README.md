@@ -107,6 +107,18 @@ Closed:
   2 ps against the flat timing.
 
 Open, and weaknesses found:
+- Release 1.3 (spare cells, hold slack for the parent, the late registers) is not signed off yet
+  (`runs/route-12.rst`). The flow lays 840 spare cells in 60 groups after global placement, with
+  `make check-spares` and its bad case in `make signoff` and CI; the ECO repairs hold to 7 ps with
+  the port budgets on sign-off's worst reference register; a slow clock leaf's buffer is moved to
+  its registers; `make metal-eco` rewires spares in metal only. Route-12 (commit 50addfd) passed
+  sign-off (`SIGNOFF PASS gfpm: 28 passed`, hold +7.0 ps at FF, setup +8.7 ps, register skew 61.2 ps,
+  1,437 hold buffers, a metal-only ECO trial `frozen` PASS), but its spare flops sat off the scan
+  chains, against the scan target. Route-13 (commit a14f5ef, spare flops on the chains) failed
+  sign-off's setup by 2.4 ps on two endpoints of the prefetch's `landing_valid` fanout (hold +7.1 ps).
+  Next: read those paths, close them by a scripted ECO, and run `make signoff` again; then the
+  release run, the views and the metal-only ECO trial on that database. CI (`.ci/run`, empty HOME)
+  passed 8 of 8 steps in 390 s on commit a14f5ef, with the spare checks as its eighth step.
 - Power: release 1.1 aimed at 60 mW at the workload and reads 87.7 mW (release 1.0: 225.7 mW).
   Sign-off adds the specification's full-activity macro power, 56.0 mW, to what the macro views
   give, and with the macros' leakage of 3.09 mW that is 59.1 mW before any clock edge or cell, so
@@ -125,11 +137,10 @@ Open, and weaknesses found:
   `g_client[3].u_buffer.u_sram_hi.write_data[7]$_DFF_P_/SE` in route-8 and route-9, whose cell and
   row neighbours the ECO did not move. The restart routes that net again and ends clean. The cause
   was not found, and the restart stays in the script with its reason.
-- Hold is met with +3.8 ps at FF, under the ECO's 5 ps target: the second ECO pass places its few
-  new cells on estimated wires. A parent whose flat timing reads hold inside the block 4 to 6 ps
-  worse would need to check these paths.
-- The clock skew among registers grew to 98.6 ps in sign-off's figure (route-7: 62.4 ps); setup and
-  hold are met, but the latest registers were not read one by one.
+- Release 1.2 meets hold with +3.8 ps at FF; the cause (a port budget reference that two-corner
+  repair sessions picked 1.45 ps later than sign-off) is found and fixed for release 1.3, and its
+  register skew of 98.6 ps came from a slow clock leaf given a second buffer stage
+  (`runs/route-12.rst`).
 - The macro gate proof leaves out a read and a write of one word at one edge; it rests on the
   models' simulation check, which does not catch one at the very first access after power-up
   values of zero (before the enables have been low for 5 ns) and is off in the scan shift check,
@@ -168,6 +179,10 @@ mutant and macro gate proofs), Python 3.11 and GNU make, and the ASAP7 platform 
 | `make ir-probe` | Static drop of one rail on a stage (`IR_STAGE`, `IR_NET`), for judging a grid before routing |
 | `make hold-classes` | The hold buffers of a stage by class and by the register, macro or port that drives each chain (`hold-classes-bad` is its bad case) |
 | `make hold-paths` | The hold paths of a stage below a slack, with their clock arrivals, hold time, uncertainty, data delay and common clock cell, by class (`HOLD_STAGE`, `HOLD_MODE`, `HOLD_CORNER`, `HOLD_PARASITICS`) |
+| `make check-spares` | Counts the spare cells of the laying stage's list in a database with their ties and distances (`check-spares-bad` is its bad case) |
+| `make spares-image` | Draws the spare cells over the final layout |
+| `make clock-pins` | Register clock arrivals of a stage with the latest and earliest pins' clock paths |
+| `make metal-eco ECO_VARIANT=NAME` | Rewires spares on the final database from `flow/gfpm/patches/NAME.eco` in metal only |
 | `make check-collision` | The macro models' collision check in a unit bench of both collars (`check-collision-bad` is its bad case) |
 
 Build products go to `build/`. The bench figures are printed as `FIGURE name value` lines.
