@@ -29,8 +29,8 @@ $(STAMPS)/route.sha: $(BUILD_DIR)/4_cts.odb FORCE
 		--sections $(SETUP):DESIGN,LIBRARIES,PLACEMENT
 
 $(STAMPS)/final.sha: $(BUILD_DIR)/5_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/eco_route.tcl flow/lib/finish.tcl $(BACKEND_TCL) \
-		--sections $(SETUP):DESIGN,LIBRARIES,PLACEMENT
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_INPUTS) $(DESIGN_DIR)/eco.tcl $(DESIGN_DIR)/eco_route.tcl $(DESIGN_DIR)/eco_swap.tcl \
+		scripts/apply_swaps.py flow/lib/finish.tcl $(BACKEND_TCL) --sections $(SETUP):DESIGN,LIBRARIES,PLACEMENT
 
 $(STAMPS)/gds.sha: $(BUILD_DIR)/6_final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD_DIR)/6_final.def scripts/gds_stream.py $(KLAYOUT_TECH) $(CELL_GDS) \
@@ -70,6 +70,8 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 # splits wide clock leaf nets, whose new buffers its own rounds see without parasitics, so a
 # second pass repairs on the extraction of the first. A route that stops on a pin without
 # access (exit status 3) is started again with that pin's net routed anew, at most three times.
+# A last round a setup mode then repairs setup on the extraction of the last route by threshold
+# flavor swaps only, which keep every wire (flow/gfpm/eco_swap.tcl).
 # $(1): input database, $(2): its SPEF, $(3), $(4), $(5), $(6): outputs of the rounds and route
 define eco_pass
 $(call timed,eco_func,$(3),ECO_STEP=repair MODE=func INPUT=$(1) OUTPUT=$(3) SPEF=$(2) \
@@ -84,11 +86,22 @@ $(call timed,eco_route,$(6),sh -c 'for attempt in 1 2 3 4; do \
 	status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1')
 endef
 
+# Setup repair by flavor swaps in one setup mode on the extraction of the last ECO route: a
+# session that lists the swaps, then a plain database session that makes them, keeping every wire
+# $(1): mode, $(2): input database, $(3): output
+define eco_swap
+$(call timed,eco_swap_$(1),$(3),sh -c 'MODE=$(1) INPUT=$(2) OUTPUT=$(3) SPEF=5_10_eco.spef \
+	$(BACKEND_OPENROAD) $(DESIGN_DIR)/eco_swap.tcl && \
+	$(OPENROAD_PYTHON) scripts/apply_swaps.py $(BUILD_DIR)/$(2).odb $(BUILD_DIR)/$(3)_swaps.txt $(BUILD_DIR)/$(3).odb')
+endef
+
 final: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(call eco_pass,5_route,5_route.spef,5_3_func,5_4_bist,5_5_shift,5_6_eco)
 	$(call eco_pass,5_6_eco,5_6_eco.spef,5_7_func,5_8_bist,5_9_shift,5_10_eco)
-	$(call timed,finish,6_1_finish,INPUT=5_10_eco $(BACKEND_OPENROAD) flow/lib/finish.tcl)
+	$(call eco_swap,func,5_10_eco,5_11_func)
+	$(call eco_swap,bist,5_11_func,5_12_bist)
+	$(call timed,finish,6_1_finish,INPUT=5_12_bist $(BACKEND_OPENROAD) flow/lib/finish.tcl)
 	$(call stage_reports,6_final,extracted)
 
 # GDS

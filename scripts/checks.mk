@@ -16,7 +16,8 @@ CHECK_ENV := CHECK_ODB=$(CHECK_ODB) CHECK_LIB_DIR=$(CHECKS_LIB) CHECK_OUT=$(CHEC
 
 .PHONY: own-checks own-checks-bad check-slvt check-macro-paths check-clocks check-scan check-xcheck \
 	check-slvt-bad check-macro-paths-bad check-clocks-bad check-scan-bad check-xcheck-bad \
-	check-collision check-collision-bad collision-checks check-spares check-spares-bad spare-checks
+	check-collision check-collision-bad collision-checks check-spares check-spares-bad spare-checks \
+	apply-swaps-bad
 
 # RUN-TIME LIBRARY COPIES
 # SS and FF views of the three flavors, at the dates the flow reads
@@ -117,7 +118,7 @@ expect_failure = @mkdir -p $(CASES_DIR); \
 own-checks-bad:
 	@failed=""; \
 	for check in check-slvt-bad check-macro-paths-bad check-clocks-bad check-scan-bad check-xcheck-bad \
-			check-collision-bad; do \
+			check-collision-bad apply-swaps-bad; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks on bad inputs FAIL:$$failed"; exit 1; fi; \
@@ -160,6 +161,14 @@ check-spares-bad:
 		|| { cat $(CASES_DIR)/spares_bad_make.log; exit 1; }
 	$(call expect_failure,spares_bad,$(CHECK_OPENROAD_PYTHON) scripts/check_spares.py $(CASES_DIR)/spares_bad.odb \
 		--laid $(CHECK_SPARES_LAID) --out $(CASES_DIR)/spares_bad.txt,^spares FAIL: 1 problems .* spare_g00_nand2_0 .NAND2x1_ASAP7_75t_L. is missing)
+
+# The ECO's flavor swaps refuse a swap that changes a cell's outline or pins.
+apply-swaps-bad:
+	@mkdir -p $(CASES_DIR)
+	@$(CHECK_OPENROAD_PYTHON) tests/cases/swaps_bad.py $(CHECK_ODB) $(CASES_DIR)/swaps_bad.txt > $(CASES_DIR)/swaps_bad_make.log 2>&1 \
+		|| { cat $(CASES_DIR)/swaps_bad_make.log; exit 1; }
+	$(call expect_failure,swaps_bad,$(CHECK_OPENROAD_PYTHON) scripts/apply_swaps.py $(CHECK_ODB) $(CASES_DIR)/swaps_bad.txt \
+		$(CASES_DIR)/swaps_bad.odb,^apply swaps: .* from BUFx5_ASAP7_75t_.* to BUFx6f_ASAP7_75t_.* changes its outline or pins)
 
 check-xcheck-bad:
 	@mkdir -p $(CASES_DIR)
