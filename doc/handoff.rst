@@ -176,23 +176,24 @@ fails if a view does not read, or if a view is optimistic against the flat timin
 quarter of the 8 ps of hold uncertainty that the constraints give each clock.
 ``make check-views-readback-bad`` shows it refusing an abstract without its ``VDD`` pin, and SS
 views whose early view is the late model as ``write_timing_model`` writes it (refused at all five
-compared outputs on route-9). Both run in ``make signoff``.
+compared outputs on route-9 and on route-14). Both run in ``make signoff``.
 
-The views were read back on route-9's final database, the database of release 1.2, as
-``make signoff`` wrote them (``runs/route-9.rst``):
+The views were read back on route-14's final database, the database of release 1.3, as
+``make signoff`` wrote them (``runs/route-14.rst``):
 
 * The abstract reads over the technology LEF alone. It has the 190.08 by 118.8 um outline, 651
   input and 186 output pins, which match the port bits of ``gfpm.v``, 17 ``VDD`` and 18 ``VSS``
-  shapes on M9, and M1 to M9 and the threshold-voltage layers obstructed. It is byte for byte
-  release 1.1's (and 1.0's).
+  shapes on M9, and M1 to M9 and the threshold-voltage layers obstructed, as in release 1.2. It was
+  not compared byte for byte with release 1.2's abstract.
 * Setup and hold of the inputs match the flat timing exactly at every corner.
 * The latest clock-to-output is at most 0.7 ps shorter than flat, and the earliest, read from
   the early view, at most 0.7 ps shorter too, which is the safe side for hold.
 * None of the compared paths passes a macro, so no figure rests on the typical SRAM views.
-* Against release 1.1, ``client_ready[0]`` leaves the block 139.7 ps earlier at SS (458.1 against
-  597.8 ps), since it now has a driver of its own; ``hclk``'s registers take the clock about 183 ps
-  later at SS, so the AHB pins' figures moved by about that much against the ``hclk`` edge at the
-  port, while their budgets count from the block's mean arrival as before.
+* Against release 1.2 (route-9), with the clock tree and the placement that the spares changed,
+  the ``core_clk`` figures moved by at most 12.9 ps at SS (``client_ready[0]`` leaves at 471.0
+  against 458.1 ps), ``ahb_readyout`` leaves 8.6 ps earlier, and ``ahb_addr[2]``'s setup and hold
+  moved by +31.1 and -29.5 ps, since the ``hclk`` register that it reaches takes the clock at
+  another point of the tree; its hold stays above 100 ps at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -205,34 +206,34 @@ The views were read back on route-9's final database, the database of release 1.
      - FF flat (ps)
    * - ``client_data[0]``
      - setup / hold
-     - -125.3 / 159.9
-     - -125.3 / 159.9
-     - -96.2 / 117.9
-     - -96.2 / 117.9
+     - -124.6 / 158.9
+     - -124.6 / 158.9
+     - -96.8 / 118.9
+     - -96.8 / 118.9
    * - ``ahb_addr[2]``
      - setup / hold
-     - 10.5 / 178.3
-     - 10.5 / 178.3
-     - -17.5 / 121.0
-     - -17.5 / 121.0
+     - 41.6 / 148.8
+     - 41.6 / 148.8
+     - -0.5 / 106.0
+     - -0.5 / 106.0
    * - ``odu_data[0]``
      - clock to output, max / min
-     - 412.1 / 387.4
-     - 412.6 / 387.9
-     - 231.6 / 222.5
-     - 232.1 / 223.0
+     - 411.6 / 386.8
+     - 412.1 / 387.3
+     - 229.2 / 220.2
+     - 229.7 / 220.6
    * - ``client_ready[0]``
      - clock to output, max / min
-     - 458.1 / 434.1
-     - 458.4 / 434.4
-     - 271.4 / 258.8
-     - 271.7 / 259.1
+     - 471.0 / 446.6
+     - 471.3 / 446.9
+     - 283.8 / 270.1
+     - 284.0 / 270.3
    * - ``ahb_readyout``
      - clock to output, max / min
-     - 502.6 / 447.9
-     - 503.3 / 448.5
-     - 276.1 / 255.2
-     - 276.7 / 255.9
+     - 494.0 / 436.2
+     - 494.7 / 436.9
+     - 268.8 / 244.1
+     - 269.5 / 244.7
 
 The tables of all ten ports at SS, TT and FF, with the flat figures under the block's own derates
 and uncertainty as well, are written to ``build/gfpm/views_check/``.

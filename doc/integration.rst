@@ -258,28 +258,38 @@ What changed for the parent in release 1.2
   a parent's gate-level run with the models sees the check too, and a shift simulation turns it
   off with ``+macro_collision_off``.
 
-What changed for the parent in release 1.3 (in progress)
---------------------------------------------------------
+What changed for the parent in release 1.3
+------------------------------------------
 
-Release 1.3 is not yet signed off (README, Status); the figures below are from route-12
-(``runs/route-12.rst``).
+Release 1.3 is commit d6e24e9, built by route-14 (``runs/route-14.rst``): one ``make signoff`` from a
+clean clone with an empty build folder, ``SIGNOFF PASS gfpm: 28 passed``, and the release run on its
+database ``SIGNOFF PASS gfpm: 29 passed``.
 
-* Hold: sign-off's worst hold slack is +7.0 ps at FF in ``func`` and ``shift`` and +7.2 ps in ``bist``
-  (route-12; route-13 +7.1 ps), against +3.8 ps in release 1.2. A parent may
-  take at least +6 ps of hold slack on every path inside the block in ``func``, ``shift`` and
-  ``bist`` at SS and FF as the block's own sign-off reads it, which covers the 4 to 6 ps by which a
-  flat timing of the mapper reads hold inside a block worse than the block alone. It does not cover
-  more than that: a parent that reads a path inside the block under +0 ps should read it flat.
+* Hold: sign-off's worst hold slack is +7.1 ps at FF and +12.6 ps at SS in ``func``, ``shift`` and
+  ``bist`` (release 1.2: +3.8 ps at FF). A parent may take at least +6 ps of hold slack on every
+  path inside the block in those modes at SS and FF as the block's own sign-off reads it, which
+  covers the 4 to 6 ps by which a flat timing of the mapper reads hold inside a block worse than the
+  block alone. It does not cover more than that: a parent that reads a path inside the block under
+  +0 ps should read it flat. No constraint, uncertainty, derate or port budget was eased for it.
+* Setup: +11.1 ps at SS in ``func`` and ``bist`` (release 1.2: +10.0 ps). The flow's last ECO round
+  swaps threshold flavors only, on the final wires (``doc/spec.rst``, Setup after the last route).
 * Spare cells: 60 groups of 14 cells (a tie, two inverters, a buffer, NAND2, NOR2, NAND3, AOI22,
-  OAI21, AO22, XOR2, XNOR2 and two scan flops) stand over the whole core for changes in metal only
-  (``doc/spec.rst``, Spare cells). They are in the abstract's obstructions, the netlist view and the
-  SPEF like any cell. Their inputs are tied low, so they switch nothing; the 120 spare flops are on
-  ``core_clk`` and on the scan chains, and take 0.17 mW at the workload with the rest of the
-  spares (sign-off's power, 87.7 mW in release 1.2, reads 88.0 mW in route-12).
+  OAI21, AO22, XOR2, XNOR2 and two scan flops) stand over the whole core for changes in metal only,
+  no row position farther than 20.5 um from a spare of any kind (``doc/spec.rst``, Spare cells).
+  They are in the abstract's obstructions, the netlist view and the SPEF like any cell. Their
+  inputs are tied low, so they switch nothing; the 120 spare flops are on ``core_clk`` and on the
+  scan chains, and the spares take 0.17 mW at the workload (sign-off's power reads 87.97 mW,
+  87.70 mW in release 1.2). ``make metal-eco`` rewires them on this release's database; a trial that
+  changes no function passed sign-off's ``frozen`` check against it.
 * Scan: the chains hold the spare flops too, 553 or 554 flops each (546 before), and the test
   description is written again from the final database (``doc/gfpm_test_pins.txt``). A pattern
   set for release 1.2 does not fit release 1.3.
-* Clock: sign-off's register skew fell from 98.6 to 61.2 ps in route-12 (registers from 265.7 to
-  326.8 ps at SS, mean 289.9 ps), since a slow leaf's buffer is now moved to its registers.
-* Nothing in the abstract's pins or outline: ``gfpm.lef`` keeps release 1.2's 190.08 by 118.8 um
-  outline and pins; the views of release 1.3 are not yet written from a signed-off database.
+* Clock: sign-off's register skew is 73.7 ps (release 1.2: 98.6 ps), registers from 261.9 to
+  335.6 ps at SS with a mean of 289.3 ps. The port registers stay within 26.8 ps of their mean at
+  SS and 20.0 ps at FF.
+* Abstract: ``gfpm.lef`` has release 1.2's 190.08 by 118.8 um outline and 651 input and 186 output
+  pins (read back by ``make check-views``); the RTL, the constraints and the floorplan step that
+  places the pins are unchanged since release 1.2, but the two abstracts were not compared shape
+  by shape. The Liberty figures moved with the new tree and
+  placement, by at most 12.9 ps at SS on ``core_clk`` ports and about 30 ps on ``ahb_addr``'s
+  setup and hold (``doc/handoff.rst``), so a parent's timing is read again with the new views.

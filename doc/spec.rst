@@ -478,6 +478,8 @@ Size
      - 48,920
    * - Routed, with clock tree, hold and ECO buffers (route-9, release 1.2)
      - 47,631
+   * - Routed, with clock tree, hold and ECO buffers and 840 spare cells (route-14, release 1.3)
+     - 48,907
    * - Plan as placed, with clock tree and hold buffers
      - about 50,000
 
@@ -523,23 +525,23 @@ released database (``flow/lib/spares.tcl``, settings under ``SPARES`` in ``flow/
   against the base.
 
 Distances to the nearest spare of each kind, Manhattan, from every fourth row at every 2.16 um
-(6,430 row positions), and from the cells of each unit, in the final database of route-12
-(``make check-spares``; route-12's spare flops were still off the chains, which moves no spare):
+(6,430 row positions), and from the cells of each unit, in the final database of route-14, the
+database of release 1.3 (``make check-spares`` in its ``make signoff``):
 
 .. code-block:: text
 
    kind     spares   mean    max        unit            cells   mean    max  kind at max
    ao22         60    8.0   18.5        AHB registers    1576    7.6   17.1  nor2
    aoi22        60    8.2   19.7        AHB interface      22    8.9   14.8  oai21
-   buf          60    8.0   18.3        scheduler         466    7.9   17.3  nor2
-   flop        120    7.3   18.8        header unit        56    6.6   14.8  buf
+   buf          60    8.0   19.8        scheduler         466    7.9   17.3  oai21
+   flop        120    7.3   18.8        header unit        56    6.7   14.6  buf
    inv         120    7.5   20.1        packer            164    8.2   16.5  nor2
-   nand2        60    8.1   19.1        prefetch         1720    8.4   19.8  aoi22
-   nand3        60    8.1   20.5        client 0          428    7.6   20.1  ao22
+   nand2        60    8.1   19.9        prefetch         1720    8.4   19.8  aoi22
+   nand3        60    8.1   20.5        client 0          428    7.7   20.1  ao22
    nor2         60    8.1   20.5        client 1          427    7.3   20.2  ao22
-   oai21        60    8.3   19.8        client 2          427    8.0   23.1  oai21
+   oai21        60    8.3   19.8        client 2          427    7.9   23.1  oai21
    xnor2        60    8.1   20.1        client 3          427    7.2   20.4  xor2
-   xor2         60    8.0   19.3        client 4          430    8.1   19.9  inv
+   xor2         60    8.0   19.3        client 4          430    8.1   19.7  ao22
                                         client 5          428    7.2   20.0  xor2
                                         client 6          428    7.7   23.2  oai21
                                         client 7          428    6.7   21.3  buf
@@ -557,6 +559,19 @@ A parent's flat timing reads hold inside a block 4 to 6 ps worse than the block 
 route-9, and its two-corner sessions hang the port budgets on the register that sign-off's FF run
 can pick with the earliest early arrival (``runs/route-12.rst``). No constraint, uncertainty,
 derate or budget was eased for it.
+
+Setup after the last route
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each ECO pass times its repairs on the extraction of the route before it, and its own route then
+moves the delay of long nets with many loads by several picoseconds: route-13 missed setup by
+2.4 ps on the prefetch's ``landing_valid`` fanout, which the second pass had timed at +13.6 ps. A
+last round in ``func`` and then ``bist`` repairs setup on the extraction of the last route by
+threshold flavor swaps only (``flow/gfpm/eco_swap.tcl``, ``scripts/apply_swaps.py``). A flavor
+keeps the cell's outline, pins and obstructions, which the step checks for every swap, so no wire
+changes and the timing that the round repaired is the final timing. In route-14 it swapped 11
+cells to SLVT in ``func`` and none in ``bist``, and the SLVT share is 3.93% against the 28% limit
+(``runs/route-14.rst``).
 
 Unit interfaces
 ---------------

@@ -174,6 +174,15 @@ clocks.
      - 0 router, sign-off drc and lvs pass
      - 12,796 (60%)
      - not counted
+   * - `route-14 <route-14.rst>`_
+     - release 1.3: the swap round after the last ECO route; one ``make signoff`` from a clean clone: SIGNOFF PASS (28 passed), release run 29 passed
+     - +11.1 / +11.1 (extracted, propagated clocks)
+     - 0 / 0
+     - met at SS and FF in every mode, worst +7.1
+     - global route 0
+     - 0 router, sign-off drc and lvs pass
+     - 12,928 (61%)
+     - 48,907
 
 Area is that of the cells and macros as placed, with the utilization of the core in parentheses.
 Cells excludes taps, end caps and macros. The placement overflow is the global placer's final density
@@ -215,8 +224,13 @@ overflow. The trial global route of place-2 and the flow's own checks are descri
   under target and the fix, the late registers of route-9 and the fix, route-10 and route-11 (not
   ended), route-12 (SIGNOFF PASS, hold +7.0 ps, skew 61.2 ps, spare flops off the chains), the metal-only ECO
   trial on it (``frozen`` PASS), and route-13 (spare flops chained; setup -2.4 ps on two endpoints).
+* `route-14.rst <route-14.rst>`_: release 1.3: route-13's setup paths read on a rerun of its flow,
+  the swap round after the last ECO route, route-14, the run of record by one ``make signoff`` from
+  a clean clone (SIGNOFF PASS, hold +7.1 ps, setup +11.1 ps, 1,704 hold buffers), figures beside
+  route-9's and route-12's, the late and early registers, the spares, the release run, and the
+  metal-only ECO trial on its database (``frozen`` PASS).
 * `flow-checks.rst <flow-checks.rst>`_: the checks that CI runs on the placed design, each seen to
   fail on a damaged input, and the clock gates that the flow's timer cannot pass in ``bist``.
 
-The routed layout of route-9 is in ``6_final.png`` and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
+The routed layout of route-14 is in ``6_final.png``, its spare cells in ``6_final_spares.png``, and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
 SLVT red), macros grey, M9 supply straps yellow.
