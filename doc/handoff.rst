@@ -159,6 +159,22 @@ time the unbuffered clock nets and mean nothing. For example::
 
    make views BUILD_DIR=build/trial VIEWS_SOURCE=3_place VIEWS_PARASITICS=placement
 
+Inside the block (release 1.3)
+------------------------------
+
+The Liberty models carry only the port paths. Inside the block, sign-off reads on route-14's final
+database a worst hold slack of +7.1 ps at FF and +12.6 ps at SS in ``func``, ``shift`` and ``bist``,
+and a worst setup slack of +11.1 ps at SS. A parent that times the block flat (``gfpm.v`` with
+``gfpm.spef``) may take at least +6 ps of hold slack inside it as the block's own sign-off reads
+it, which covers the 4 to 6 ps by which a flat timing of the mapper reads hold inside a block
+worse than the block alone; a path inside the block that the parent reads under +0 ps is a
+difference to be read flat, not a margin to be used.
+
+The 840 spare cells (``spare_gNN_<kind>``, ``doc/spec.rst``) are in ``gfpm.v``, ``gfpm.spef``,
+the GDS and the abstract's obstructions like any other cell. Their combinational cells and tie
+nets are ``dont_touch`` in the database; a parent's netlist step must keep them, although they
+drive nothing. The 120 spare flops are on ``core_clk`` and on the scan chains.
+
 Reading the views back
 ----------------------
 

@@ -187,7 +187,7 @@ mutant and macro gate proofs), Python 3.11 and GNU make, and the ASAP7 platform 
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its checks, the early sign-off run, the floorplan check with its bad case, and the collision check with its bad case, side by side with a log each in `build/gfpm/ci/`. Prints `N passed, N failed`. |
+| `make test` | The CI test: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its checks, the early sign-off run, the floorplan check with its bad case, the collision check with its bad case, and the spare check on the placed design with its bad case, side by side with a log each in `build/gfpm/ci/`. Prints `N passed, N failed`. |
 | `make model` | Reference model tests |
 | `make bench` | The twelve bench runs in Verilator |
 | `make bench-depths` | The R1 backlog run at `PREFETCH_DEPTH` 4, 8 and 12 |
