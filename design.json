@@ -37,9 +37,9 @@
     "plusargs": [
       "+test=workload",
       "+test=backlog",
-      "+test=drops",
-      "+test=backpressure",
+      "+test=drops,backpressure",
       "+test=drr",
+      "+test=mixed_load",
       "+test=registers,start_latency",
       "+test=core_reset",
       "+test=fabric_reset",
