@@ -128,7 +128,7 @@ timing the block alone or flat. They keep ``set_driving_cell`` and ``set_load``.
      - ``test_mode`` 1, ``scan_en`` free
      - both 5.0 ns, in phase
    * - ``gfpm_bist.sdc``
-     - ``test_mode`` 0, ``scan_en`` 0, collars on their controllers
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select free
      - 0.889 and 2.0 ns, asynchronous
 
 Test files

@@ -76,13 +76,17 @@ Clocks and modes
      - both 5.0 ns, in phase
    * - ``bist``
      - ``constraints/bist.sdc``
-     - ``test_mode`` 0, ``scan_en`` 0, collars selected
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select free
      - 0.889 and 2.0 ns, asynchronous
 
 The ``shift`` mode leaves ``scan_en`` free, so the same SDC times both the shift and the capture
 cycle at 5 ns. In this mode the two clocks come from one tester clock in phase, so paths between
 ``hclk`` and ``core_clk`` flops are timed for setup and hold, and so are the macro bypass paths
 that are constant in ``func``.
+
+The ``bist`` mode leaves each client's BIST select register free, because it rises and falls with
+every run. Its one-cycle paths into the collar registers, write data gates and queue resets of the
+client's three macros are therefore timed at 0.889 ns, as are both inputs of every collar mux.
 
 Each reset is synchronized by a ``gfpm_sync`` and used as a synchronous reset, because ASAP7 scan
 flops have no reset pin. In ``test_mode`` the synchronized reset is replaced by its pin, so the
