@@ -35,6 +35,7 @@ all: place report
 -include model/model.mk
 -include tests/cases/floorplan.mk
 -include tests/formal/formal.mk
+-include tests/mix/mix.mk
 -include scripts/checks.mk
 -include flow/backend.mk
 -include flow/views.mk
@@ -160,7 +161,7 @@ ci-signoff:
 # The README's test command. The steps run side by side, each in its own make and into its own
 # log in build/gfpm/ci, and the summary line counts them. Each database of the flow is built
 # once, before the steps that read it, so that no two makes build the same stage.
-CI_STEPS := model ci-signoff ci-flow early check-floorplan check-floorplan-bad collision-checks spare-checks
+CI_STEPS := model ci-signoff coverage-standin ci-flow early check-floorplan check-floorplan-bad collision-checks spare-checks
 CI_DIR := $(BUILD_DIR)/ci
 
 # Cores by step. The flow's sessions and the flow checks take the six threads of the setup, and
@@ -206,7 +207,7 @@ test:
 # The block from synthesis to GDS and its hand-off views, then the sign-off command, the
 # project's own checks with their bad inputs, the hold buffers by class and driver with the
 # count's bad case, the read-back of the views, the proof of the
-# surviving mutant and the proof of the macro clock gates, which takes about 17 minutes and
+# surviving mutant, coverage and mutants beside the listed miss, and the proof of the macro clock gates, which takes about 17 minutes and
 # runs beside the rest. Every part runs, and the target fails if any did.
 signoff: gds views
 	@status=0; mkdir -p $(LOGS); \
@@ -218,6 +219,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory hold-classes hold-classes-bad || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-bad check-views-readback-bad || status=1; \
 	$(MAKE) --no-print-directory prove-mbist-done || status=1; \
+	$(MAKE) --no-print-directory coverage-standin coverage-standin-bad || status=1; \
 	wait $$proof || status=1; cat $(LOGS)/prove_macro_gates.log; \
 	exit $$status
 
