@@ -50,7 +50,7 @@ $(LIB_COPIES):
 	done
 	@cp $(PLATFORM_DIR)/lib/NLDM/fakeregfile_*.lib $(@D)/
 	@# OpenSTA passes no clock edge through a clock gate whose enable is held at 1 while the
-	@# gate's clock arc carries this condition, which leaves the BIST collars untimed in bist.
+	@# gate's clock arc carries this condition, which would leave that gate's registers untimed.
 	@# The condition is dropped from the copies, as sign-off does in its own.
 	@sed -i '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $(@D)/asap7sc7p5t_SEQ_*.lib
 	@touch $@

@@ -92,8 +92,8 @@ module gfpm_mbist (
   // COLLAR STAGE
   // Each operation is registered once more on its way to the collars, so that the sequence
   // above stays local while the collar nets reach three macros (place-3 read -157 ps in bist
-  // on the address loop). The mode constraints hold bist_select constant by case analysis,
-  // so it stays a register of its own.
+  // on the address loop). bist_select stays a register of its own, so that func can hold it
+  // at 0 by case analysis while bist times its edges at full speed.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       bist_select <= 1'b0;
