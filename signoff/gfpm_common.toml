@@ -43,7 +43,7 @@ reason = "the bridge's request, its acknowledge and the core-up flag each pass a
 [[crossing]]
 scheme = "qualified"
 from = ["bridge_address", "bridge_write", "bridge_wdata"]
-reason = "held by the fabric side while its request is high, and taken by the core only once the synchronized request is seen"
+reason = "held by the fabric side while its request is high, and taken by the core only once the synchronized request is seen, with the core clock at most 2.5 `hclk` periods"
 
 [[crossing]]
 scheme = "qualified"
