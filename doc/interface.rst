@@ -36,9 +36,10 @@ A core reset alone returns every core-domain register, buffer, queue, the schedu
 stream to their reset state. The AHB-Lite slave keeps answering (see `Resets seen from the AHB-Lite port`_).
 A fabric reset alone leaves traffic running, and every register in the core domain keeps its value.
 
-The bridge between the two clocks does not rely on their ratio, so the core clock may run slower
-than nominal, for example at bring-up. The testbench checks fabric resets in mid-access with the
-core clock at 2.0 ns as well as at 0.889 ns.
+The core clock may run slower than nominal, for example at bring-up, down to a period of 2.5
+``hclk`` periods (5.0 ns at the nominal ``hclk``). With a slower core clock, a fabric reset during
+a transfer can give the next transfer the old transfer's answer or lose its write. The testbench
+checks fabric resets in mid-access with the core clock at 2.0 ns as well as at 0.889 ns.
 
 Client interface (west)
 -----------------------
@@ -127,22 +128,30 @@ Ready
 
 ``client_ready`` of a client is low while
 
-* the core is in reset, and on the first rising edge after it leaves reset,
+* the core is in reset,
 * the client is disabled (CLIENT_ENABLE) and no frame is open,
-* memory BIST runs, from the edge after the start is taken until the edge after it is done,
+* memory BIST runs, from the edge after BUSY is set until the edge after DONE is set,
 * the client's 2 KiB buffer or its 32-entry descriptor queue cannot take another word.
+
+Otherwise ``client_ready`` is high, except that a disabled client with a frame open is offered it
+only every other cycle. An edge named in this section is the edge at which ``client_ready``
+changes, so a word can still be transferred at that edge.
+
+``client_ready`` falls on the third rising edge of ``core_clk`` after ``core_rst_n`` falls. Words
+transferred up to that edge belong to frames that the reset ends. CLIENT_ENABLE is clear after the
+reset, so ``client_ready`` stays low until the client is enabled.
 
 Ready may fall and rise at any word, also inside a frame. With the output enabled no frame is ever
 lost to a full buffer or queue: the client is held back instead. A client's buffer holds 128
-words of 16 bytes, of which up to 127 are in use, and ready falls once 125 are held. Every queued
+words of 16 bytes, of which up to 127 are in use, and ready falls once 126 are held. Every queued
 frame holds at least four words, so its 32-entry descriptor queue never limits it.
 
-Clearing a client's enable bit takes effect at the end of its open frame. The frame is completed,
-queued and sent, and ``client_ready`` is then low from the edge after its end word is transferred,
-or from the third rising edge of ``core_clk`` after the write completes if no frame is open. Frames
-already queued stay eligible and are sent. Setting the enable raises ``client_ready`` within three
-rising edges of ``core_clk`` after the write completes, when space allows. Words that arrive then
-without a start word are discarded.
+A write to CLIENT_ENABLE reaches ``client_ready`` at an edge before the write's OKAY. Clearing a
+client's enable bit takes effect at the end of the frame open at that edge. The frame is completed,
+queued and sent, and ``client_ready`` is low from the edge at which its end word is transferred.
+With no frame open, ``client_ready`` falls at that edge. Frames already queued stay eligible and
+are sent. Setting the enable raises ``client_ready`` at that edge when space allows. Words that
+arrive then without a start word are discarded.
 
 Framer interface (east)
 -----------------------
@@ -214,8 +223,10 @@ byte first, each output bit is the input bit XORed with the output bit 43 payloa
 earlier. Core headers neither pass the scrambler nor advance it. The scrambler's 43 bits of
 history are zero after a core reset.
 
-The stream after a core reset starts with idle frames at byte 0 of the first enabled word, and
-``odu_data`` holds scrambled idle frames (B6AB31E0 four times) during the reset.
+The stream after a core reset starts with idle frames at byte 0 of the first enabled word, which
+is the word for the first enable sampled high from the third rising edge of ``core_clk`` after
+``core_rst_n`` rises. ``odu_data`` holds scrambled idle frames (B6AB31E0 four times) during the
+reset.
 
 Frame order and idle frames
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -226,19 +237,34 @@ clients by deficit round-robin:
 * Each client has a deficit in bytes, zero after reset. A client is *eligible* while it holds an
   accepted frame that has not been scheduled, whether it is enabled or not.
 * The scheduler visits clients in the order 0, 1, ..., 7, 0, ... After a core reset the first
-  visit goes to the lowest-numbered eligible client. A visit to client ``c`` begins by adding its
-  QUANTUM to its deficit. While the deficit is at least the length of its next
-  frame, that frame is scheduled and its length is taken from the deficit.
+  visit goes to the lowest-numbered eligible client. A BIST run leaves the visit order where it
+  was. A visit to client ``c`` begins by adding its QUANTUM to its deficit. While the deficit is at
+  least the length of its next frame, that frame is scheduled and its length is taken from the
+  deficit.
 * The visit ends when the next frame is longer than the deficit, or when the client has no
   eligible frame at the moment its next frame would be scheduled. In the second case its deficit
   returns to zero. The next visit goes to the next eligible client in order after ``c``.
 * A quantum is at least 1,600, so every visit schedules at least one frame.
 
-Frames are scheduled one ahead of the frame being sent, whether ``odu_enable`` is high or not. A frame starts in the stream at the first
+Frames are scheduled one ahead of the frame being read from the buffers, whether ``odu_enable``
+is high or not. A frame is scheduled at the edge at which its CID is sampled. For a frame whose end
+word is transferred at edge ``a``, this is edge ``a + 3`` when the output is idle. When frames
+follow each other, it is the later of edge ``a + 3`` and an edge 1 to 12 cycles before the first
+byte of the frame ahead of it is on ``odu_data`` with ``odu_enable`` high throughout, or 1 to 18
+cycles before with the enable high on 29 of every 40 cycles and never low twice in a row. These
+figures hold at the default ``PREFETCH_DEPTH`` of 12. A frame starts in the stream at the first
 byte after the previous frame or idle frame ends, as soon as it is scheduled and its first words
-are ready. When no frame is ready at that byte, an idle frame is sent. At the full client load of
-100 Gb/s every enabled word is filled with frames, and idle frames go out only when no accepted
-frame is waiting.
+are ready. When no frame is ready at that byte, an idle frame is sent. An idle frame whose first
+byte is on ``odu_data`` from edge ``b`` goes out only when no frame whose end word was transferred
+at or before edge ``b - 12`` is waiting, at any enable rate.
+
+At the full client load of 100 Gb/s every enabled word is filled with frames as long as each client
+can make up, at its lane's 72 Gb/s, the time for which a full buffer holds it back while the other
+clients' frames of a round leave. Eight clients of 12.5 Gb/s with frames of 64 to 1,600 bytes are
+carried so. A client of 40 Gb/s or more beside several 10 Gb/s clients whose frames complete in the
+same cycle is not: with 1,600-byte frames, one 40 Gb/s client with six 10 Gb/s clients carries
+96.6 Gb/s, and one 60 Gb/s client with four 10 Gb/s clients 90.0 Gb/s. Such mixes miss the
+throughput target (``doc/spec.rst``, Buffers at full load).
 
 Start latency
 ^^^^^^^^^^^^^
@@ -347,12 +373,13 @@ Register map
      - BIST_FAIL
      - RO
      - 0x00000000
-     - Bits 23:0, one per macro, see `Memory test map`_
+     - Bits 23:0, one per macro, see `Memory test map`_. During a run, FAIL and BIST_FAIL show the
+       faults found so far.
    * - 0x014
      - BIST_CYCLES
      - RO
      - 0x00000000
-     - Bits 15:0, core cycles from the start to done of the last run
+     - Bits 15:0, core cycles. Counts while BUSY is set, and then holds the run's length.
    * - 0x018
      - IDLE_FRAMES
      - RO
@@ -396,8 +423,9 @@ Register map
 
 Bits not listed read 0 and ignore writes. A write to a read-only register is ignored and answered
 OKAY. The counters are 32 bits, wrap, and are cleared only by a core reset. A frame is counted as
-sent, and its length added, when its first byte enters the stream. Offsets 0x11C + 0x20c and every
-offset not listed are unmapped.
+sent, and its length added, when its first byte enters the stream. A frame or idle frame enters the
+stream at the edge at which ``odu_enable`` is sampled high for the word that holds its first byte.
+Offsets 0x11C + 0x20c and every offset not listed are unmapped.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
@@ -410,11 +438,12 @@ Requests that meet
    * - A counter is read in the cycle in which it changes
      - Order free: the read returns the value before or after the change, never a mix.
    * - A quantum is written while its client is visited
-     - The visit in progress keeps the deficit it was given. The new value applies from the next
-       visit. A visit that begins in the cycle of the write may use either value.
+     - The visit in progress keeps the deficit it was given. A later visit uses the new value when
+       the register takes it at least two edges before the visit's first frame is scheduled, and the
+       old value otherwise, because the quantum is read one edge ahead of the channel ID.
    * - A channel ID is written while its client has frames queued
-     - Frames scheduled after the write takes effect carry the new ID, frames scheduled before
-       carry the old one. A frame scheduled in the same cycle may carry either.
+     - A frame scheduled at least one edge after the register takes the new ID carries it. Every
+       frame scheduled earlier carries the old one.
    * - A client is disabled in the middle of a frame
      - The frame is completed and sent. See `Ready`_.
    * - A client is disabled with frames queued
@@ -436,20 +465,27 @@ Resets seen from the AHB-Lite port
 
 * While the core is in reset, and until the bridge has seen the core leave reset, every transfer
   to a mapped offset ends with ERROR and changes nothing. A mapped transfer whose address phase
-  comes before the sixth rising edge of ``hclk`` after ``core_rst_n`` rises may still end with
-  ERROR. From that edge on transfers are served.
-* A transfer in flight when the core enters reset ends with ERROR, however short the reset, and
-  the answer comes within a few ``hclk`` cycles, not at the end of the reset. The one exception is
-  a reset whose pin falls within the last six ``hclk`` cycles of the transfer, when the core may
-  have completed the access. Such a transfer ends with OKAY, and the reset then clears what it
-  wrote.
+  comes less than 6 ``core_clk`` cycles plus 4 ``hclk`` cycles after ``core_rst_n`` rises may
+  still end with ERROR (up to the sixth rising edge of ``hclk`` at the nominal clocks). From then
+  on transfers are served.
+* A transfer in flight when the core enters reset ends with ERROR, however short the reset. It ends
+  at most 3 ``core_clk`` cycles plus 5 ``hclk`` cycles after the later of the fall of
+  ``core_rst_n`` and its address phase, not at the end of the reset. The one exception is a reset
+  whose pin falls less than 3 ``core_clk`` cycles plus 3 ``hclk`` cycles before the transfer ends,
+  when the core may have completed the access. Such a transfer ends with OKAY, and the reset then
+  clears what it wrote.
 * A transfer in flight when the fabric enters reset gets no response, since the slave is reset. A
   write that the core had already taken completes in the core. No transfer completes twice or late.
   ``ahb_ready`` must be high while ``hresetn`` is low, as AHB-Lite requires of the interconnect.
 * A transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises is held
   with ``ahb_readyout`` low and served once the slave's reset has ended.
-* A mapped transfer takes about nine ``hclk`` cycles of data phase. Counters change two to three
-  core cycles after their event.
+* Apart from the first transfer served after a reset of either domain, a mapped transfer takes 8
+  to 11 ``hclk`` cycles of data phase at the nominal clocks (7 to 10 wait states). It takes 8 when its address phase
+  comes three or more cycles after the previous mapped transfer ends, and 11 when it follows that
+  transfer directly. At any core clock it takes at most 6 ``core_clk`` cycles plus 9 ``hclk``
+  cycles, or 9 ``core_clk`` cycles plus 6 ``hclk`` cycles if that is longer. The first transfer
+  served after a core reset takes at most 15 ``core_clk`` cycles plus 4 ``hclk`` cycles. Counters
+  change two to three core cycles after their event.
 
 Memory BIST
 -----------

@@ -446,6 +446,41 @@ four or more supplies one word a cycle. Depth 12 was chosen for the size plan, n
 start latency as the interface note counts it is 9 cycles in the bench (``+test=start_latency``),
 against the 12 allowed.
 
+Buffers at full load
+^^^^^^^^^^^^^^^^^^^^
+
+A client's buffer stages about 125 words of 16 bytes, one 1,600-byte frame and a quarter of the
+next, and its lane brings at most half a buffer word a cycle. At the spread enable rate of 72.5%
+the stream takes 11.6 bytes a cycle, so a 1,600-byte frame leaves in 139 cycles. A client is held
+back whenever the frames that the other clients send between two of its visits outlast the room in
+its buffer, and it must then win the time back at its lane's 72 Gb/s before the next such wait.
+
+With eight clients of 12.5 Gb/s this never binds, and the workload run carries 100 Gb/s. It binds
+when one large client shares the payload with several 10 Gb/s clients whose frames complete in the
+same cycle. One round then sends those frames back to back right after the large client's own
+frame, and while its frame left the large client wrote about 70 words of its next one, so only
+about 55 words of room remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mix (1,600-byte frames, in phase)
+     - Back-to-back small frames
+     - Large client's words a period, needed / at most
+     - Total, bound / measured
+   * - 40 Gb/s and six 10 Gb/s
+     - 834 cycles of 1,458
+     - 400 / 367
+     - 96.7 / 96.6 Gb/s
+   * - 60 Gb/s and four 10 Gb/s
+     - 556 cycles of 1,458
+     - 600 / 506
+     - 90.6 / 90.0 Gb/s
+
+The bound follows from the buffer size, the lane width and the visit order, not from when a frame
+is scheduled, so these mixes miss the throughput target (``runs/mixed-load.rst``,
+``make mix-measure``).
+
 BIST
 ^^^^
 

@@ -167,10 +167,21 @@ CLOCK_PARASITICS ?= extracted
 CLOCK_COUNT ?= 10
 CLOCK_BEFORE ?= 5_1_grt
 CLOCK_PINS = $(REPORTS)/$(CLOCK_STAGE)_clock_pins_$(CLOCK_MODE)_$(CLOCK_CORNER)
-.PHONY: clock-pins
+.PHONY: clock-pins select-timing
 clock-pins:
 	@mkdir -p $(REPORTS)
 	@CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$(CLOCK_MODE) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
 		CLOCK_COUNT=$(CLOCK_COUNT) CLOCK_BEFORE=$(CLOCK_BEFORE) CLOCK_OUT=$(CLOCK_PINS) BACKEND_THREADS=2 \
 		$(REPORT_OPENROAD) scripts/clock_pins.tcl > $(CLOCK_PINS).log 2>&1 || { tail -n 20 $(CLOCK_PINS).log; exit 1; }
 	@grep '^clock_pins:' $(CLOCK_PINS).log; sed -n '1,/^$$/p' $(CLOCK_PINS).txt
+
+# Paths from the BIST select registers in the bist mode at SS and FF, one corner a session
+# (scripts/select_timing.tcl).
+SELECT_STAGE ?= 6_final
+select-timing:
+	@mkdir -p $(REPORTS)
+	@for corner in SS FF; do \
+		SELECT_STAGE=$(SELECT_STAGE) SELECT_CORNER=$$corner BACKEND_THREADS=2 $(REPORT_OPENROAD) scripts/select_timing.tcl \
+			> $(REPORTS)/$(SELECT_STAGE)_select_$$corner.log 2>&1 || { tail -n 20 $(REPORTS)/$(SELECT_STAGE)_select_$$corner.log; exit 1; }; \
+		grep '^select_timing:' $(REPORTS)/$(SELECT_STAGE)_select_$$corner.log; \
+	done

@@ -187,14 +187,17 @@ mutant and macro gate proofs), Python 3.11 and GNU make, and the ASAP7 platform 
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its checks, the early sign-off run, the floorplan check with its bad case, the collision check with its bad case, and the spare check on the placed design with its bad case, side by side with a log each in `build/gfpm/ci/`. Prints `N passed, N failed`. |
+| `make test` | The CI test: model tests, sign-off of lock, design, bench, coverage and mutants, sign-off's coverage and mutants on the bench without the listed miss (`make coverage-standin`), the flow through global placement with its checks, the early sign-off run, the floorplan check with its bad case, the collision check with its bad case, and the spare check on the placed design with its bad case, side by side with a log each in `build/gfpm/ci/`. Prints `N passed, N failed`. |
 | `make model` | Reference model tests |
 | `make bench` | The twelve bench runs in Verilator |
 | `make bench-depths` | The R1 backlog run at `PREFETCH_DEPTH` 4, 8 and 12 |
+| `make mix-measure` | Every client's accepted rate in the mixes of `+test=mixed_load` and at six random phases, at one `PREFETCH_DEPTH` (`MIX_DEPTH`, 12 by default) |
+| `make coverage-standin` | Sign-off's design, bench, coverage and mutant checks on a copy of the sources whose bench leaves out `+test=mixed_load` (`coverage-standin-bad` keeps one run and must fail on coverage) |
+| `make select-timing` | Paths from the BIST select registers in `bist` at SS and FF on the final database |
 | `make place report` | Synthesis, floorplan, scan, placement and timing reports |
 | `make own-checks` | SLVT share, macro paths, clocks, scan shift, four-state simulation and the collision check |
 | `make gds views` | The back end to GDS, then the hand-off views in `build/gfpm/views/` |
-| `make signoff` | GDS and views, then the whole `signoff` run (recorded), the project's own checks with their bad inputs, the power split, the hold buffers by class with the count's bad case, the read-back of the views, the mutant proof and the macro gate proof |
+| `make signoff` | GDS and views, then the whole `signoff` run (recorded), the project's own checks with their bad inputs, the power split, the hold buffers by class with the count's bad case, the read-back of the views, the coverage stand-in with its bad case, the mutant proof and the macro gate proof |
 | `make check-views` | Reads the views back as a parent would, sets ten ports' Liberty arcs against the flat timing, and fails where a view is optimistic by more than 2 ps |
 | `make prove-mbist-done` | Proves that client 4's early BIST done flag leaves the register side unchanged, and refutes a bad case |
 | `make prove-macro-gates` | Proves each collar with its macro clock gates equal to release 1.0's ungated collar, with the macro's model, and refutes a bad case (about 17 minutes) |
