@@ -159,11 +159,11 @@ time the unbuffered clock nets and mean nothing. For example::
 
    make views BUILD_DIR=build/trial VIEWS_SOURCE=3_place VIEWS_PARASITICS=placement
 
-Inside the block (release 1.3)
+Inside the block (release 1.4)
 ------------------------------
 
-The Liberty models carry only the port paths. Inside the block, sign-off reads on route-14's final
-database a worst hold slack of +7.1 ps at FF and +12.6 ps at SS in ``func``, ``shift`` and ``bist``,
+The Liberty models carry only the port paths. Inside the block, sign-off reads on route-15's final
+database, as on route-14's, a worst hold slack of +7.1 ps at FF and +12.6 ps at SS in ``func``, ``shift`` and ``bist``,
 and a worst setup slack of +11.1 ps at SS. A parent that times the block flat (``gfpm.v`` with
 ``gfpm.spef``) may take at least +6 ps of hold slack inside it as the block's own sign-off reads
 it, which covers the 4 to 6 ps by which a flat timing of the mapper reads hold inside a block
@@ -194,8 +194,8 @@ quarter of the 8 ps of hold uncertainty that the constraints give each clock.
 views whose early view is the late model as ``write_timing_model`` writes it (refused at all five
 compared outputs on route-9 and on route-14). Both run in ``make signoff``.
 
-The views were read back on route-14's final database, the database of release 1.3, as
-``make signoff`` wrote them (``runs/route-14.rst``):
+The views were read back on route-15's final database, the database of release 1.4, as
+``make signoff`` wrote them (``runs/route-15.rst``), with every figure below equal to route-14's:
 
 * The abstract reads over the technology LEF alone. It has the 190.08 by 118.8 um outline, 651
   input and 186 output pins, which match the port bits of ``gfpm.v``, 17 ``VDD`` and 18 ``VSS``

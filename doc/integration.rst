@@ -75,23 +75,24 @@ each running the height of the core.
 The parent lands its own M9 straps on the block's pins, or crosses them with its M8 or higher
 straps, at the same pitch and offset. The parent may route nothing over the block, since the
 abstract obstructs every layer. The block's own static drop from its M9 pins is
-0.921% on ``VDD`` and 0.725% on ``VSS`` (6.45 and 5.08 mV), as sign-off measures it at the
-workload's power with the specification's macro power added and ideal supplies at those pins, and
-the parent's drop to those pins adds to it. Release 1.0, whose macros took a clock edge every
-cycle, read 1.638% and 1.788%; a parent that plans for that release's figure keeps its margin.
-With the 3% limit of the specification shared out between the levels, the parent's grid may drop
-about 1.2% of the supply to the block's pins.
+0.803% on ``VDD`` and 0.760% on ``VSS`` (5.62 and 5.32 mV at 0.7 V), as sign-off measures it in
+route-15 at the workload's power with the specification's macro power added and ideal supplies at
+those pins, and the parent's drop to those pins adds to it. Release 1.0, whose macros took a clock
+edge every cycle, read 1.638% and 1.788%; a parent that plans for that release's figure keeps its
+margin. With the 3% limit of the specification shared out between the levels, the parent's grid
+may drop the rest, 2.197% on ``VDD`` and 2.240% on ``VSS`` (15.4 and 15.7 mV), to the block's
+pins.
 
-Power at the workload is 87.7 mW at TT in sign-off's figure (225.7 mW in release 1.0). Of it,
+Power at the workload is 87.97 mW at TT in sign-off's figure (225.7 mW in release 1.0). Of it,
 56.0 mW is the specification's full-activity macro power, which sign-off adds to what the macro
-views give; without it the block draws 31.7 mW. The split by group is in ``doc/spec.rst`` (Power).
+views give; without it the block draws 32.0 mW. The split by group is in ``doc/spec.rst`` (Power).
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (0.889 ns) and ``hclk`` (2.0 ns) are asynchronous. Only single-bit request,
 acknowledge and core-up signals cross between them, through two-flop synchronizers, with the
-bridge data held stable.
+bridge data held stable as long as the core clock period is at most 2.5 ``hclk`` periods.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +115,11 @@ so that in scan shift, where one tester clock drives both, the crossings between
 buffers; a parent's ``hclk`` tree balances against the larger figure.
 
 Port budgets count from the mean clock arrival at the block's port registers, and the block keeps
-those registers within 30 ps of that mean. Every data input is registered in the block before any
-logic, and every data output comes from a register.
+those registers within 30 ps of that mean. On the client and framer ports every data input is
+registered in the block before any logic, and every data output comes from a register. The
+AHB-Lite port decodes ``ahb_addr`` and ``ahb_size`` ahead of its address-phase register, and
+``ahb_readyout`` and ``ahb_resp`` are a few gates over registers. That logic is timed in the
+1.0 ns of the ``hclk`` cycle that the port's budget leaves inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +208,11 @@ orientation in ``doc/gfpm_memory_map.txt``. Both are generated from the final da
 Caveats
 -------
 
+* At 100 Gb/s of client load, a client of 40 Gb/s or more beside several 10 Gb/s clients whose
+  frames complete in the same cycle is not carried at full rate: with 1,600-byte frames, one
+  40 Gb/s client with six 10 Gb/s clients carries 96.6 Gb/s and one 60 Gb/s client with four
+  10 Gb/s clients 90.0 Gb/s (``doc/spec.rst``, Buffers at full load). This misses the
+  specification's throughput target, and the mapper's provisioning must allow for it.
 * The SRAM macros have a typical Liberty view only, which is read at every corner with a 10%
   derate. Every figure on a path through a macro is an estimate.
 * The kit's extraction rules hold one process model, so the SPEF has a single corner and serves
@@ -287,9 +296,33 @@ database ``SIGNOFF PASS gfpm: 29 passed``.
 * Clock: sign-off's register skew is 73.7 ps (release 1.2: 98.6 ps), registers from 261.9 to
   335.6 ps at SS with a mean of 289.3 ps. The port registers stay within 26.8 ps of their mean at
   SS and 20.0 ps at FF.
+* The static drop reads 0.803% on ``VDD`` and 0.760% on ``VSS`` (release 1.2: 0.921% and 0.725%).
 * Abstract: ``gfpm.lef`` has release 1.2's 190.08 by 118.8 um outline and 651 input and 186 output
   pins (read back by ``make check-views``); the RTL, the constraints and the floorplan step that
   places the pins are unchanged since release 1.2, but the two abstracts were not compared shape
   by shape. The Liberty figures moved with the new tree and
   placement, by at most 12.9 ps at SS on ``core_clk`` ports and about 30 ps on ``ahb_addr``'s
   setup and hold (``doc/handoff.rst``), so a parent's timing is read again with the new views.
+
+What changed for the parent in release 1.4
+------------------------------------------
+
+Release 1.4 is commit 96833fc, built by route-15 (``runs/route-15.rst``): one ``make signoff`` from a
+clean clone with an empty build folder. Sign-off reads ``SIGNOFF OPEN gfpm: 24 passed``, open only
+on the throughput miss below and on coverage and mutants, which it judges only when every bench run
+passes. The release run on that database reads ``SIGNOFF FAIL gfpm: 25 passed``, failed on the same
+items, so the release is not signed off.
+
+* Constraints: ``gfpm_bist.sdc`` leaves each client's BIST select register free, so the select's
+  paths into the collars of its three macros are timed at 0.889 ns in ``bist``, and a parent that
+  times the block flat in that mode times them too. ``gfpm_func.sdc`` keeps the select at 0 as
+  before. The block's own timing of these paths on route-15 leaves +291.2 ps of setup at SS and
+  +11.6 ps of hold at FF.
+* Throughput: in-phase mixes of a large client with several 10 Gb/s clients are not carried at
+  100 Gb/s (see Caveats). The RTL is unchanged apart from one comment.
+* Layout: the layout, the timing and every figure of release 1.3 stand unchanged, hold +7.1 ps at
+  FF and +12.6 ps at SS, setup +11.1 ps, power 87.97 mW and a static drop of 0.803% and 0.760%.
+  The views were written again from the same database.
+* The interface notes give the bounds of the AHB-Lite port after and during a core reset, the data
+  phase, the lowest core clock (2.5 ``hclk`` periods), the moment at which a frame is scheduled,
+  and the idle frame rule in cycles.

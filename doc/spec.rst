@@ -517,7 +517,7 @@ Size
      - 48,920
    * - Routed, with clock tree, hold and ECO buffers (route-9, release 1.2)
      - 47,631
-   * - Routed, with clock tree, hold and ECO buffers and 840 spare cells (route-14, release 1.3)
+   * - Routed, with clock tree, hold and ECO buffers and 840 spare cells (route-14, release 1.3, and route-15, release 1.4)
      - 48,907
    * - Plan as placed, with clock tree and hold buffers
      - about 50,000
@@ -608,7 +608,7 @@ moves the delay of long nets with many loads by several picoseconds: route-13 mi
 last round in ``func`` and then ``bist`` repairs setup on the extraction of the last route by
 threshold flavor swaps only (``flow/gfpm/eco_swap.tcl``, ``scripts/apply_swaps.py``). A flavor
 keeps the cell's outline, pins and obstructions, which the step checks for every swap, so no wire
-changes and the timing that the round repaired is the final timing. In route-14 it swapped 11
+changes and the timing that the round repaired is the final timing. In route-14 and route-15 it swapped 11
 cells to SLVT in ``func`` and none in ``bist``, and the SLVT share is 3.93% against the 28% limit
 (``runs/route-14.rst``).
 

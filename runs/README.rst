@@ -183,6 +183,16 @@ clocks.
      - 0 router, sign-off drc and lvs pass
      - 12,928 (61%)
      - 48,907
+   * - `route-15 <route-15.rst>`_
+     - release 1.4: the BIST select free in ``bist``; one ``make signoff`` from a clean clone: SIGNOFF OPEN (24 passed), open only on ``tb/pending``
+     - +11.1 / +11.1 (extracted, propagated clocks)
+     - 0 / 0
+     - met at SS and FF in every mode, worst +7.1
+     - global route 0
+     - 0 router, sign-off drc and lvs pass
+     - 12,928 (61%)
+     - 48,907
+
 
 Area is that of the cells and macros as placed, with the utilization of the core in parentheses.
 Cells excludes taps, end caps and macros. The placement overflow is the global placer's final density
@@ -229,8 +239,14 @@ overflow. The trial global route of place-2 and the flow's own checks are descri
   a clean clone (SIGNOFF PASS, hold +7.1 ps, setup +11.1 ps, 1,704 hold buffers), figures beside
   route-9's and route-12's, the late and early registers, the spares, the release run, and the
   metal-only ECO trial on its database (``frozen`` PASS).
+* `mixed-load.rst <mixed-load.rst>`_: release 1.4: the bench's ``mixed_load`` run, the accepted
+  rate of every client in its mixes and at random phases, the bound that the buffer size, the lane
+  and the visit order set, and three scheduler changes that did not carry more.
+* `route-15.rst <route-15.rst>`_: release 1.4: the BIST select timed in ``bist``, the other
+  exceptions read, route-15 by one ``make signoff`` from a clean clone (SIGNOFF OPEN on the listed
+  miss, every figure as route-14), and the release run.
 * `flow-checks.rst <flow-checks.rst>`_: the checks that CI runs on the placed design, each seen to
   fail on a damaged input, and the clock gates that the flow's timer cannot pass in ``bist``.
 
-The routed layout of route-14 is in ``6_final.png``, its spare cells in ``6_final_spares.png``, and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
+The routed layout of route-14 is in ``6_final.png`` (drawn again from route-15's database, it is byte for byte the same), its spare cells in ``6_final_spares.png``, and the placed layout of place-2 in ``3_place.png``: cells by threshold flavor (LVT green, RVT blue,
 SLVT red), macros grey, M9 supply straps yellow.

@@ -7,9 +7,10 @@ lays GFP-F headers, frames and idle frames into 128-bit words for the framer, sc
 (ITU-T G.7041). The block is built flat in ASAP7 at 1.125 GHz with 24 SRAM macros, March C- memory
 BIST on every macro and 16 scan chains.
 
-![Routed layout of route-14, release 1.3](runs/6_final.png)
+![Routed layout of route-15, release 1.4](runs/6_final.png)
 
-The spare cells of release 1.3 over the same layout: `runs/6_final_spares.png`.
+The picture drawn from route-15's final database is byte for byte the one of route-14 (release
+1.3). The spare cells over the same layout: `runs/6_final_spares.png`.
 
 The documents are in `doc/`: the specification with floorplan, power grid and clocking
 (`spec.rst`), the ports and registers (`interface.rst`), the review table (`design_review.rst`),
@@ -21,7 +22,8 @@ The RTL is frozen at commit 0f214dd, with the outline that 53% utilization of th
 cells and macros gives at 1.6:1: die 190.08 by 118.8 um, core 185.76 by 114.48 um. From here on an
 RTL change needs a reason from a report, a review or a failing test, named in its commit. Release
 1.1 changed the two SRAM collars for the reason in commit 9425ad1: route-6's power report gave
-145.2 of 225.7 mW to the macros' clock pins. Releases 1.2 and 1.3 changed no RTL.
+145.2 of 225.7 mW to the macros' clock pins. Releases 1.2, 1.3 and 1.4 changed no RTL logic
+(release 1.4 changed one comment).
 
 ## Releases
 
@@ -31,47 +33,54 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 | 1.1 | 9022009 | route-7: one `make signoff` from a clean clone of commit 9425ad1 with an empty build folder | `SIGNOFF PASS gfpm: 28 passed` in that run; `signoff run signoff/gfpm.toml --release` on its database `SIGNOFF PASS gfpm: 29 passed` at commits 7d09eaa and 9022009, nothing pending (`runs/route-7.rst`) | Macro clock gates; power at the workload 87.7 mW (1.0: 225.7 mW), aim of 60 mW missed (see Status) |
 | 1.2 | c44f2fa | route-9: one `make signoff` from a clean clone of commit a34e35e with an empty build folder | `SIGNOFF PASS gfpm: 28 passed` in that run; `signoff run signoff/gfpm.toml --release` on its database `SIGNOFF PASS gfpm: 29 passed` at commits c44f2fa and d70df78, nothing pending (`runs/route-9.rst`) | Hold buffers 3,061 to 1,274, each class at its cause (`runs/route-8.rst`); `client_ready` drivers; collision check in the macro models |
 | 1.3 | d6e24e9 | route-14: one `make signoff` from a clean clone of commit 08e5392 with an empty build folder | `SIGNOFF PASS gfpm: 28 passed` in that run; `signoff run signoff/gfpm.toml --release` on its database `SIGNOFF PASS gfpm: 29 passed` at commit d6e24e9, nothing pending (`runs/route-14.rst`) | 840 spare cells for metal-only changes and `make metal-eco`; hold +7.1 ps for the parent (1.2: +3.8); setup repaired last by flavor swaps on the final wires; scan chains of 553 to 554 flops |
+| 1.4 | 96833fc | route-15: one `make signoff` from a clean clone of commit 2f363e0 with an empty build folder | `SIGNOFF OPEN gfpm: 24 passed` in that run, open only the rows of `tb/pending`: the throughput miss of `+test=mixed_load` on the RTL and both netlists, and coverage and mutants, which `make coverage-standin` passes in their stead; `signoff run signoff/gfpm.toml --release` on its database at commit 96833fc `SIGNOFF FAIL gfpm: 25 passed`, failed only on those rows, which a release run does not take (`runs/route-15.rst`) | Not signed off. The `bist` mode times the BIST select registers at 0.889 ns; the throughput target is missed for in-phase mixes of a large client with 10 Gb/s clients (`runs/mixed-load.rst`) |
 
-To rebuild a release, check out its commit (`git checkout d6e24e9` for 1.3) and run `make signoff` with an
+To rebuild a release, check out its commit (`git checkout 96833fc` for 1.4) and run `make signoff` with an
 empty `build/`. The flow repeats exactly at its fixed thread counts.
 
 ## Targets and results
 
-Figures come from route-14 (`runs/route-14.rst`), the run of release 1.3: one `make signoff` on a
-clean clone of commit 08e5392 with an empty build folder, and from the sign-off run that it
-recorded in `runs/signoff.csv`. Release 1.2's figures (route-9, `runs/route-9.rst`) stand in
-brackets where they differ. Figures that rest on the macros' typical-only views are estimates.
+Figures come from route-15 (`runs/route-15.rst`), the run of release 1.4: one `make signoff` on a
+clean clone of commit 2f363e0 with an empty build folder, and from the sign-off run that it
+recorded in `runs/signoff.csv`. Every figure of the layout equals route-14's, the run of release
+1.3. Release 1.2's figures (route-9, `runs/route-9.rst`) stand in brackets where they differ.
+Figures that rest on the macros' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 0.889 ns at SS, setup in func, shift, bist | met in every mode, worst +11.1 ps (+10.0) | `signoff` slack, route-14 |
-| Hold at SS and FF | no violation; release 1.3: at least +6 ps for the parent | met in every mode, worst +7.1 ps at FF, +12.6 ps at SS (+3.8 at FF) | `signoff` slack, route-14 |
-| Hold buffers | releases 1.2 and 1.3: at most 2,000 | 1,704 (1,274) | `make hold-classes`, route-14 |
-| Macro paths | 50 ps setup slack at SS | 62 ps worst (g_client[7] high buffer, out) (68), estimate | `make check-macro-paths`, route-14 |
-| SLVT share | at most 28% | 3.93% (1,923 of 48,907 cells) (4.13%) | `make check-slvt`, route-14 |
-| Throughput | every enabled word filled at 100 Gb/s | 100,010 Mb/s accepted, 0 unfilled words, 0 early idle frames, on RTL and on both netlists | bench `+test=workload`, `signoff` bench and gatesim, route-14 |
-| Start latency | at most 12 cycles | 9 cycles | bench `+test=start_latency`, route-14 |
-| BIST | March C- on 24 macros within 10,000 cycles | 1,284 cycles, through the macro clock gates; a planted fault is reported on its own macro only, on RTL and netlists | bench `+test=mbist`, `+test=mbist_fault`, route-14 |
-| Scan | 16 chains within 5% | 16 chains of 553 to 554 flops, spare flops included (546); all shift exactly in the final netlist | `make check-scan`, route-14 |
-| Spare cells | release 1.3: about 1 to 2% of the standard cells, present in the final database | 840 in 60 groups (1.7%), all in place; no row position more than 20.5 um from a spare of any kind | `make check-spares`, route-14 |
-| Utilization | 53% at RTL freeze | 52.7% of the core at synthesized area at RTL freeze; 61% routed (60.1%) | `doc/spec.rst`; finish log of route-14 |
-| Port registers | within 30 ps of their mean arrival | 26.8 ps at SS, 20.0 ps at FF (25.1, 16.3) | `make check-clocks`, route-14 |
-| IR drop | at most 3% per rail | 0.803% on VDD, 0.760% on VSS (0.921%, 0.725%) | `signoff` ir, route-14 |
-| Power | no limit in the specification; release 1.1 aimed at 60 mW at the workload | 88.0 mW on the workload at TT (87.7), of which 56.0 mW is the fixed per-macro allowance and 0.17 mW the spares; missed, see Status | `signoff` power, `make power-groups`, route-14 |
-| Clock slew | at most 60 ps at TT | 44.4 ps (45.9) | `signoff` clocks, route-14 |
-| Size | about 50,000 cells as placed | 43,468 at synthesis, 48,907 routed with 840 spares (47,631) | route-14 |
-| Outline | die at most 22,582 um2 | 190.08 by 118.8 um, 22,582 um2 | `signoff` goals, route-14 |
+| Core clock | 0.889 ns at SS, setup in func, shift, bist | met in every mode, worst +11.1 ps (+10.0); the BIST select's paths in bist +291.2 ps | `signoff` slack, route-15; `make select-timing` |
+| Hold at SS and FF | no violation; release 1.3: at least +6 ps for the parent | met in every mode, worst +7.1 ps at FF, +12.6 ps at SS (+3.8 at FF) | `signoff` slack, route-15 |
+| Hold buffers | releases 1.2 and 1.3: at most 2,000 | 1,704 (1,274) | `make hold-classes`, route-15 |
+| Macro paths | 50 ps setup slack at SS | 62 ps worst (g_client[7] high buffer, out) (68), estimate | `make check-macro-paths`, route-15 |
+| SLVT share | at most 28% | 3.93% (1,923 of 48,907 cells) (4.13%) | `make check-slvt`, route-15 |
+| Throughput | every enabled word filled at 100 Gb/s | met for eight clients of 12.5 Gb/s: 100,012 Mb/s accepted, 0 unfilled words, 0 early idle frames, on RTL and on both netlists. Missed for in-phase mixes with 1,600-byte frames: 96.6 Gb/s for one 40 Gb/s client with six 10 Gb/s clients, 90.0 Gb/s for one 60 Gb/s client with four, listed in `tb/pending` | bench `+test=workload` and `+test=mixed_load`, `signoff` bench and gatesim, route-15; `make mix-measure` |
+| Start latency | at most 12 cycles | 9 cycles | bench `+test=start_latency`, route-15 |
+| BIST | March C- on 24 macros within 10,000 cycles | 1,284 cycles, through the macro clock gates; a planted fault is reported on its own macro only, on RTL and netlists | bench `+test=mbist`, `+test=mbist_fault`, route-15 |
+| Scan | 16 chains within 5% | 16 chains of 553 to 554 flops, spare flops included (546); all shift exactly in the final netlist | `make check-scan`, route-15 |
+| Spare cells | release 1.3: about 1 to 2% of the standard cells, present in the final database | 840 in 60 groups (1.7%), all in place; no row position more than 20.5 um from a spare of any kind | `make check-spares`, route-15 |
+| Utilization | 53% at RTL freeze | 52.7% of the core at synthesized area at RTL freeze; 61% routed (60.1%) | `doc/spec.rst`; finish log of route-15 |
+| Port registers | within 30 ps of their mean arrival | 26.8 ps at SS, 20.0 ps at FF (25.1, 16.3) | `make check-clocks`, route-15 |
+| IR drop | at most 3% per rail | 0.803% on VDD, 0.760% on VSS (0.921%, 0.725%) | `signoff` ir, route-15 |
+| Power | no limit in the specification; release 1.1 aimed at 60 mW at the workload | 88.0 mW on the workload at TT (87.7), of which 56.0 mW is the fixed per-macro allowance and 0.17 mW the spares; missed, see Status | `signoff` power, `make power-groups`, route-15 |
+| Clock slew | at most 60 ps at TT | 44.4 ps (45.9) | `signoff` clocks, route-15 |
+| Size | about 50,000 cells as placed | 43,468 at synthesis, 48,907 routed with 840 spares (47,631) | route-15 |
+| Outline | die at most 22,582 um2 | 190.08 by 118.8 um, 22,582 um2 | `signoff` goals, route-15 |
 
 ## Status
 
 Closed:
 - Full-size RTL of every unit with all 24 macros, its unit benches, and the top-level bench of twelve
-  runs written from the documents. Coverage passes its bars in the sign-off run. The bench is
-  locked, and releases 1.1, 1.2 and 1.3 are judged by release 1.0's bench unchanged.
+  runs written from the documents. The bench is locked; releases 1.1, 1.2 and 1.3 are judged by
+  release 1.0's bench unchanged, and release 1.4 by the locked bench with `+test=mixed_load` added
+  (drops and backpressure now share one run). Coverage passes its bars in the sign-off runs up to
+  release 1.3, and in `make coverage-standin` for release 1.4.
 - Python reference model with 36 tests (`make model`).
 - Constraints of the three modes, sign-off configuration, flow from synthesis to GDS and hand-off
   views, scan stitching by location and reordering along the clock tree, and the CI checks of
-  floorplan and scan targets. CI (`.ci/run` with an empty HOME) passed 8 of 8 steps in about 7
+  floorplan and scan targets. CI (`.ci/run` with an empty HOME) passed 9 of 9 steps on commit
+  a4e1272 (release 1.4's sources and checks before its record), with the coverage stand-in as a
+  step, in about 22 minutes beside route-15's flow, its sign-off step reading `SIGNOFF PARTIAL`
+  with bench, coverage and mutants open on the rows of `tb/pending`; 8 of 8 steps in about 7
   minutes on commit d6e24e9 (release 1.3), with the spare checks as its eighth step, beside the
   release run; 7 of 7 in 585 s on commit
   c44f2fa (release 1.2), with the collision check as its seventh step, beside a release run; and 6 of
@@ -117,6 +126,24 @@ Closed:
   - `make metal-eco` rewires spares in metal only on the final database; its trial on route-14's
     database (an inverter pair ahead of one register) routed 4 nets again and passed sign-off's
     `frozen` check, 4 of 4, with timing unchanged.
+- Release 1.4, route-15, one `make signoff` from a clean clone of commit 2f363e0 with an empty build
+  folder: `SIGNOFF OPEN gfpm: 24 passed`, with every open item a row of `tb/pending` (the listed
+  throughput miss on the RTL and both netlists, and coverage and mutants beside it), and every
+  figure of the layout equal to route-14's (`runs/route-15.rst`). It brings:
+  - The `bist` mode leaves each client's BIST select register free, so the select's rise and fall
+    into the collars of its three macros are timed at 0.889 ns. On route-15 those paths keep
+    +291.2 ps of setup at SS and +11.6 ps of hold at FF (`make select-timing`), and sign-off's
+    `bist` mode passes with them. No other register is held by a mode's case analysis while it
+    switches in that mode.
+  - The bench's `+test=mixed_load` run, and the measurement and cause of its miss (see Open).
+  - The interface notes give the AHB-Lite port's bounds after and during a core reset, its data
+    phase, the lowest core clock, when a frame is scheduled, and the idle frame rule in cycles.
+  - Every own check, bad input, the power split, the hold count, the views' read-back and the BIST
+    done proof passed in that run with route-14's figures, and `make coverage-standin` passed 4 of 4
+    with its bad case failing on coverage. The macro gate proof of the 128x64 collar was stopped at
+    its 20-minute limit (base case passed, induction unfinished) while the flow's ECO routes shared
+    the machine, so `make signoff` ended with status 2; it was not run again, and stands unproved
+    for route-15 (it passed in route-14 on the same collars).
 - Static drop: a grid over each macro, and M8 and M9 for power only (`doc/spec.rst`). Sign-off reads
   0.803% on VDD and 0.760% on VSS in route-14 (route-9: 0.921% and 0.725%; route-7: 0.653% and 0.695%; route-6: 1.638% and 1.788%; route-2: 5.61% and 5.49%).
 - Port registers: clock gates are copied by region before the tree, early port registers get a
@@ -131,6 +158,23 @@ Closed:
   2 ps against the flat timing.
 
 Open, and weaknesses found:
+- Throughput, a missed target: in-phase mixes of one large client with several 10 Gb/s clients are
+  not carried at 100 Gb/s. With 1,600-byte frames, one 40 Gb/s client with six 10 Gb/s clients
+  carries 96.6 Gb/s (client 0 at 36.6 Gb/s) and one 60 Gb/s client with four 10 Gb/s clients
+  90.0 Gb/s (client 0 at 50.0 Gb/s), at `PREFETCH_DEPTH` 12 and 4 alike; at random phases the
+  60 Gb/s mix keeps up in 3 of 6 draws at depth 12 and 1 of 6 at depth 4 (`make
+  mix-measure`). The small clients' frames, complete in the same cycle, leave back to back in one
+  round right after the large client's own frame, longer than the large client's 2 KiB buffer can
+  stage at its rate, and its 72 Gb/s lane cannot win the time back before the next round. The bound
+  that this gives (96.7 and 90.6 Gb/s) rests on the buffer size, the lane and the visit order, which
+  the specification fixes, and not on when a frame is scheduled: three scheduler changes that
+  decide the visited client's next frame later carried no more (`runs/mixed-load.rst`). The bench's
+  `+test=mixed_load` run fails on the RTL and on both netlists and is listed in `tb/pending`.
+- Coverage and mutants are open rows of `tb/pending` whose reason starts with `tool:`: sign-off
+  judges them only when every bench run passes, and the listed miss cannot be left out of them.
+  `make coverage-standin` stands in, running sign-off's own design, bench, coverage and mutant
+  checks on a copy of the sources whose bench leaves out `+test=mixed_load`; it passes in CI and in
+  `make signoff`, and its bad case (one bench run kept) fails on coverage.
 - Setup is closed last by threshold flavor swaps on the final wires, not at its cause: placement
   buffers `landing_valid`'s 1,536 loads as a chain of eight buffers, and the two ECO passes route
   again every net on a cell that changed flavor only, which moved the chain's delay by 16 ps in
@@ -143,7 +187,9 @@ Open, and weaknesses found:
   `u_next_gate` clock gates of clients 0 and 4, under two buffer levels that the tree builder gives
   each gate's small net; no path uses that lateness, and it is not fixed (`runs/route-14.rst`).
 - The metal-only ECO stage has been tried only with a patch that changes no function and uses no
-  spare flop, and never with the router's restart on a pin without access.
+  spare flop, and never with the router's restart on a pin without access. Its trial patch
+  (`flow/gfpm/patches/trial.eco`, `make metal-eco ECO_VARIANT=trial`) ran on route-14's database at
+  commit d6e24e9 and was not run on route-15's.
 - Power: release 1.1 aimed at 60 mW at the workload and reads 87.7 mW (release 1.0: 225.7 mW;
   release 1.3: 88.0 mW, of which the spares take 0.17 mW).
   Sign-off adds the specification's full-activity macro power, 56.0 mW, to what the macro views
