@@ -211,7 +211,11 @@ Caveats
 * At 100 Gb/s of client load, a client of 40 Gb/s or more beside several 10 Gb/s clients whose
   frames complete in the same cycle is not carried at full rate: with 1,600-byte frames, one
   40 Gb/s client with six 10 Gb/s clients carries 96.6 Gb/s and one 60 Gb/s client with four
-  10 Gb/s clients 90.0 Gb/s (``doc/spec.rst``, Buffers at full load). This misses the
+  10 Gb/s clients 90.0 Gb/s (``doc/spec.rst``, Buffers at full load). The same 60 Gb/s mix with
+  each client at a random phase of its frame period also falls behind in some phase draws, and the
+  large client's backlog then grows without bound: three of six draws at ``PREFETCH_DEPTH`` 12
+  (96.1 to 96.7 Gb/s accepted over 80,000 cycles, 3,768 to 4,420 words of 8 bytes left waiting at
+  its MAC) and five of six at depth 4 (95.7 to 99.4 Gb/s, 774 to 4,959 words). This misses the
   specification's throughput target, and the mapper's provisioning must allow for it.
 * The SRAM macros have a typical Liberty view only, which is read at every corner with a 10%
   derate. Every figure on a path through a macro is an estimate.
@@ -319,7 +323,8 @@ items, so the release is not signed off.
   before. The block's own timing of these paths on route-15 leaves +291.2 ps of setup at SS and
   +11.6 ps of hold at FF.
 * Throughput: in-phase mixes of a large client with several 10 Gb/s clients are not carried at
-  100 Gb/s (see Caveats). The RTL is unchanged apart from one comment.
+  100 Gb/s, and one 60 Gb/s client with four 10 Gb/s clients falls behind in some draws of random
+  phases too (see Caveats). The RTL is unchanged apart from one comment.
 * Layout: the layout, the timing and every figure of release 1.3 stand unchanged, hold +7.1 ps at
   FF and +12.6 ps at SS, setup +11.1 ps, power 87.97 mW and a static drop of 0.803% and 0.760%.
   The views were written again from the same database.

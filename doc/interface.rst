@@ -248,23 +248,40 @@ clients by deficit round-robin:
 
 Frames are scheduled one ahead of the frame being read from the buffers, whether ``odu_enable``
 is high or not. A frame is scheduled at the edge at which its CID is sampled. For a frame whose end
-word is transferred at edge ``a``, this is edge ``a + 3`` when the output is idle. When frames
-follow each other, it is the later of edge ``a + 3`` and an edge 1 to 12 cycles before the first
-byte of the frame ahead of it is on ``odu_data`` with ``odu_enable`` high throughout, or 1 to 18
-cycles before with the enable high on 29 of every 40 cycles and never low twice in a row. These
-figures hold at the default ``PREFETCH_DEPTH`` of 12. A frame starts in the stream at the first
-byte after the previous frame or idle frame ends, as soon as it is scheduled and its first words
-are ready. When no frame is ready at that byte, an idle frame is sent. An idle frame whose first
-byte is on ``odu_data`` from edge ``b`` goes out only when no frame whose end word was transferred
-at or before edge ``b - 12`` is waiting, at any enable rate.
+word is transferred at edge ``a``, this is never before edge ``a + 3``, and it is edge ``a + 3``
+when the output is idle. A frame that follows another directly is scheduled:
+
+* no later than edge ``a + 3`` or the edge from which the first byte of the frame ahead is on
+  ``odu_data``, whichever is later, and
+* late enough that at most ``PREFETCH_DEPTH`` + 2 of the edges from the one at which it is
+  scheduled to the one at which the frame ahead enters the stream (`Register map`_), both
+  included, sample ``odu_enable`` high: 14 at the default depth of 12. With ``odu_enable`` high
+  throughout, it is therefore at most ``PREFETCH_DEPTH`` + 4 cycles before the first byte of the
+  frame ahead is on ``odu_data``.
+
+These bounds hold at every ``PREFETCH_DEPTH`` from 4 to 12 and for any pattern of ``odu_enable``.
+A frame is scheduled only after the reader has taken the frame ahead, and the reader takes a frame
+only while the prefetch queue has room for its first word, so at most ``PREFETCH_DEPTH`` - 1 words
+wait ahead of that word. Of the enabled cycles until the frame ahead starts, at most three move
+none of those words.
+
+A frame starts in the stream at the first byte after the previous frame or idle frame ends, as soon
+as it is scheduled and its first words are ready. When no frame is ready at that byte, an idle frame
+is sent. An idle frame whose first byte is on ``odu_data`` from edge ``b`` goes out only when no
+frame whose end word was transferred at or before edge ``b - 12`` is waiting, at any enable rate.
 
 At the full client load of 100 Gb/s every enabled word is filled with frames as long as each client
 can make up, at its lane's 72 Gb/s, the time for which a full buffer holds it back while the other
 clients' frames of a round leave. Eight clients of 12.5 Gb/s with frames of 64 to 1,600 bytes are
 carried so. A client of 40 Gb/s or more beside several 10 Gb/s clients whose frames complete in the
 same cycle is not: with 1,600-byte frames, one 40 Gb/s client with six 10 Gb/s clients carries
-96.6 Gb/s, and one 60 Gb/s client with four 10 Gb/s clients 90.0 Gb/s. Such mixes miss the
-throughput target (``doc/spec.rst``, Buffers at full load).
+96.6 Gb/s, and one 60 Gb/s client with four 10 Gb/s clients 90.0 Gb/s. The same 60 Gb/s mix with
+each client starting at a random phase of its frame period also falls behind in some phase draws:
+the large client's backlog then grows without bound. Of six draws, three fell behind at the default
+``PREFETCH_DEPTH`` of 12, with 96.1 to 96.7 Gb/s accepted over 80,000 cycles and 3,768 to 4,420
+words of 8 bytes waiting at the large client's MAC at the end, and five at depth 4, with 95.7 to
+99.4 Gb/s and 774 to 4,959 words. Such mixes miss the throughput target (``doc/spec.rst``, Buffers
+at full load).
 
 Start latency
 ^^^^^^^^^^^^^
@@ -479,12 +496,14 @@ Resets seen from the AHB-Lite port
   ``ahb_ready`` must be high while ``hresetn`` is low, as AHB-Lite requires of the interconnect.
 * A transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises is held
   with ``ahb_readyout`` low and served once the slave's reset has ended.
-* Apart from the first transfer served after a reset of either domain, a mapped transfer takes 8
-  to 11 ``hclk`` cycles of data phase at the nominal clocks (7 to 10 wait states). It takes 8 when its address phase
-  comes three or more cycles after the previous mapped transfer ends, and 11 when it follows that
-  transfer directly. At any core clock it takes at most 6 ``core_clk`` cycles plus 9 ``hclk``
-  cycles, or 9 ``core_clk`` cycles plus 6 ``hclk`` cycles if that is longer. The first transfer
-  served after a core reset takes at most 15 ``core_clk`` cycles plus 4 ``hclk`` cycles. Counters
+* Apart from the first transfer served after a reset of either domain, a mapped transfer takes 8 to
+  11 ``hclk`` cycles of data phase at the nominal clocks (7 to 10 wait states). It takes 8 when its
+  address phase comes three or more cycles after the previous mapped transfer ends, and 11 when it
+  follows that transfer directly. At any core clock it takes at most 6 ``core_clk`` cycles plus 9
+  ``hclk`` cycles, or 9 ``core_clk`` cycles plus 6 ``hclk`` cycles if that is longer. The first
+  transfer served after a core reset takes at most 15 ``core_clk`` cycles plus 4 ``hclk`` cycles. A
+  transfer that ends with ERROR takes one ``hclk`` cycle more than each of these figures: its
+  two-cycle ERROR response begins in the cycle in which an OKAY would end the transfer. Counters
   change two to three core cycles after their event.
 
 Memory BIST

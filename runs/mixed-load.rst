@@ -39,6 +39,10 @@ preamble and gap counted with each frame, as the bench counts them. On the RTL o
      - 3 of 6 draws at 100 Gb/s, the others 96.1 to 96.7 Gb/s
      - 1 of 6 draws at 100 Gb/s, the others 95.7 to 99.4 Gb/s
 
+In the random-phase draws that fall behind, client 0's backlog grows for as long as the mix runs:
+at the end of the 80,000 cycles 3,768 to 4,420 words of 8 bytes waited at its MAC at depth 12, and
+774 to 4,959 at depth 4. The draws that keep up left at most 121 words.
+
 Every frame that is accepted is correct, and no idle frame goes out while a frame has waited
 longer than 12 cycles.
 

@@ -33,7 +33,7 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 | 1.1 | 9022009 | route-7: one `make signoff` from a clean clone of commit 9425ad1 with an empty build folder | `SIGNOFF PASS gfpm: 28 passed` in that run; `signoff run signoff/gfpm.toml --release` on its database `SIGNOFF PASS gfpm: 29 passed` at commits 7d09eaa and 9022009, nothing pending (`runs/route-7.rst`) | Macro clock gates; power at the workload 87.7 mW (1.0: 225.7 mW), aim of 60 mW missed (see Status) |
 | 1.2 | c44f2fa | route-9: one `make signoff` from a clean clone of commit a34e35e with an empty build folder | `SIGNOFF PASS gfpm: 28 passed` in that run; `signoff run signoff/gfpm.toml --release` on its database `SIGNOFF PASS gfpm: 29 passed` at commits c44f2fa and d70df78, nothing pending (`runs/route-9.rst`) | Hold buffers 3,061 to 1,274, each class at its cause (`runs/route-8.rst`); `client_ready` drivers; collision check in the macro models |
 | 1.3 | d6e24e9 | route-14: one `make signoff` from a clean clone of commit 08e5392 with an empty build folder | `SIGNOFF PASS gfpm: 28 passed` in that run; `signoff run signoff/gfpm.toml --release` on its database `SIGNOFF PASS gfpm: 29 passed` at commit d6e24e9, nothing pending (`runs/route-14.rst`) | 840 spare cells for metal-only changes and `make metal-eco`; hold +7.1 ps for the parent (1.2: +3.8); setup repaired last by flavor swaps on the final wires; scan chains of 553 to 554 flops |
-| 1.4 | 96833fc | route-15: one `make signoff` from a clean clone of commit 2f363e0 with an empty build folder | `SIGNOFF OPEN gfpm: 24 passed` in that run, open only the rows of `tb/pending`: the throughput miss of `+test=mixed_load` on the RTL and both netlists, and coverage and mutants, which `make coverage-standin` passes in their stead; `signoff run signoff/gfpm.toml --release` on its database at commit 96833fc `SIGNOFF FAIL gfpm: 25 passed`, failed only on those rows, which a release run does not take (`runs/route-15.rst`) | Not signed off. The `bist` mode times the BIST select registers at 0.889 ns; the throughput target is missed for in-phase mixes of a large client with 10 Gb/s clients (`runs/mixed-load.rst`) |
+| 1.4 | 96833fc | route-15: one `make signoff` from a clean clone of commit 2f363e0 with an empty build folder | `SIGNOFF OPEN gfpm: 24 passed` in that run, open only the rows of `tb/pending`: the throughput miss of `+test=mixed_load` on the RTL and both netlists, and coverage and mutants, which `make coverage-standin` passes in their stead; `signoff run signoff/gfpm.toml --release` on its database at commit 96833fc `SIGNOFF FAIL gfpm: 25 passed`, failed only on those rows, which a release run does not take (`runs/route-15.rst`) | Not signed off. The `bist` mode times the BIST select registers at 0.889 ns; the throughput target is missed for in-phase mixes of a large client with 10 Gb/s clients, and in some draws of random phases (`runs/mixed-load.rst`) |
 
 To rebuild a release, check out its commit (`git checkout 96833fc` for 1.4) and run `make signoff` with an
 empty `build/`. The flow repeats exactly at its fixed thread counts.
@@ -53,7 +53,7 @@ Figures that rest on the macros' typical-only views are estimates.
 | Hold buffers | releases 1.2 and 1.3: at most 2,000 | 1,704 (1,274) | `make hold-classes`, route-15 |
 | Macro paths | 50 ps setup slack at SS | 62 ps worst (g_client[7] high buffer, out) (68), estimate | `make check-macro-paths`, route-15 |
 | SLVT share | at most 28% | 3.93% (1,923 of 48,907 cells) (4.13%) | `make check-slvt`, route-15 |
-| Throughput | every enabled word filled at 100 Gb/s | met for eight clients of 12.5 Gb/s: 100,012 Mb/s accepted, 0 unfilled words, 0 early idle frames, on RTL and on both netlists. Missed for in-phase mixes with 1,600-byte frames: 96.6 Gb/s for one 40 Gb/s client with six 10 Gb/s clients, 90.0 Gb/s for one 60 Gb/s client with four, listed in `tb/pending` | bench `+test=workload` and `+test=mixed_load`, `signoff` bench and gatesim, route-15; `make mix-measure` |
+| Throughput | every enabled word filled at 100 Gb/s | met for eight clients of 12.5 Gb/s: 100,012 Mb/s accepted, 0 unfilled words, 0 early idle frames, on RTL and on both netlists. Missed for in-phase mixes with 1,600-byte frames: 96.6 Gb/s for one 40 Gb/s client with six 10 Gb/s clients, 90.0 Gb/s for one 60 Gb/s client with four, listed in `tb/pending`. Missed also in some draws of random phases for the 60 Gb/s mix: 3 of 6 draws fall behind at `PREFETCH_DEPTH` 12 (96.1 to 96.7 Gb/s, 3,768 to 4,420 words of 8 bytes left at the MAC after 80,000 cycles), 5 of 6 at depth 4 (95.7 to 99.4 Gb/s, 774 to 4,959 words) | bench `+test=workload` and `+test=mixed_load`, `signoff` bench and gatesim, route-15; `make mix-measure` |
 | Start latency | at most 12 cycles | 9 cycles | bench `+test=start_latency`, route-15 |
 | BIST | March C- on 24 macros within 10,000 cycles | 1,284 cycles, through the macro clock gates; a planted fault is reported on its own macro only, on RTL and netlists | bench `+test=mbist`, `+test=mbist_fault`, route-15 |
 | Scan | 16 chains within 5% | 16 chains of 553 to 554 flops, spare flops included (546); all shift exactly in the final netlist | `make check-scan`, route-15 |
@@ -161,9 +161,11 @@ Open, and weaknesses found:
 - Throughput, a missed target: in-phase mixes of one large client with several 10 Gb/s clients are
   not carried at 100 Gb/s. With 1,600-byte frames, one 40 Gb/s client with six 10 Gb/s clients
   carries 96.6 Gb/s (client 0 at 36.6 Gb/s) and one 60 Gb/s client with four 10 Gb/s clients
-  90.0 Gb/s (client 0 at 50.0 Gb/s), at `PREFETCH_DEPTH` 12 and 4 alike; at random phases the
-  60 Gb/s mix keeps up in 3 of 6 draws at depth 12 and 1 of 6 at depth 4 (`make
-  mix-measure`). The small clients' frames, complete in the same cycle, leave back to back in one
+  90.0 Gb/s (client 0 at 50.0 Gb/s), at `PREFETCH_DEPTH` 12 and 4 alike. The 60 Gb/s mix also
+  falls behind in some draws of random phases, its large client's backlog then growing without
+  bound: 3 of 6 draws at depth 12 (96.1 to 96.7 Gb/s accepted over 80,000 cycles, 3,768 to 4,420
+  words of 8 bytes left at its MAC) and 5 of 6 at depth 4 (95.7 to 99.4 Gb/s, 774 to 4,959 words)
+  (`make mix-measure`). The small clients' frames, complete in the same cycle, leave back to back in one
   round right after the large client's own frame, longer than the large client's 2 KiB buffer can
   stage at its rate, and its 72 Gb/s lane cannot win the time back before the next round. The bound
   that this gives (96.7 and 90.6 Gb/s) rests on the buffer size, the lane and the visit order, which
