@@ -176,7 +176,10 @@ Open, and weaknesses found:
   judges them only when every bench run passes, and the listed miss cannot be left out of them.
   `make coverage-standin` stands in, running sign-off's own design, bench, coverage and mutant
   checks on a copy of the sources whose bench leaves out `+test=mixed_load`; it passes in CI and in
-  `make signoff`, and its bad case (one bench run kept) fails on coverage.
+  `make signoff`, and its bad case (one bench run kept) fails on coverage. Both rows were tried
+  again with signoff 1.6d (`signoff run signoff/gfpm.toml --only design,bench,coverage,mutants` at
+  commit d857567): bench open on the listed miss alone, and coverage and mutants again refused to
+  judge because `test=mixed_load` does not pass.
 - Setup is closed last by threshold flavor swaps on the final wires, not at its cause: placement
   buffers `landing_valid`'s 1,536 loads as a chain of eight buffers, and the two ECO passes route
   again every net on a cell that changed flavor only, which moved the chain's delay by 16 ps in
