@@ -20,7 +20,8 @@ prove-mbist-done:
 # Each collar with its two macro clock gates, and the macro's model, against release 1.0's
 # ungated collar, under free inputs and a free clock (tests/formal/macro_gates). The bad case
 # enables the read gate of the descriptor collar from the write enable, which the prover must
-# refute.
+# refute. The 128x64 proof took 17 to 22 minutes on this flow's machine, so each proof has
+# 45 minutes before it is stopped, and a stopped proof fails.
 MACRO_GATE_FILES := $(wildcard tests/formal/macro_gates/*) sim/cells/ICGx1_ASAP7_75t_L.v \
 	$(wildcard sim/macros/*.v) rtl/gfpm_clock_gate.sv rtl/gfpm_sram_128x64.sv rtl/gfpm_sram_32x46.sv
 .PHONY: prove-macro-gates
@@ -32,9 +33,9 @@ prove-macro-gates:
 	@! cmp -s rtl/gfpm_sram_32x46.sv $(FORMAL_DIR)/macro_gates/bad/gfpm_sram_32x46.sv \
 		|| { echo "macro gate bad case FAIL: the read gate's enable was not found"; exit 1; }
 	@cd $(FORMAL_DIR)/macro_gates && \
-		{ timeout 1200 sby -f gates_128x64.sby > gates_128x64.log 2>&1 & \
-		  timeout 1200 sby -f gates_32x46.sby > gates_32x46.log 2>&1 & \
-		  cd bad && timeout 1200 sby -f gates_32x46.sby > gates_32x46.log 2>&1 & wait; }
+		{ timeout 2700 sby -f gates_128x64.sby > gates_128x64.log 2>&1 & \
+		  timeout 2700 sby -f gates_32x46.sby > gates_32x46.log 2>&1 & \
+		  cd bad && timeout 2700 sby -f gates_32x46.sby > gates_32x46.log 2>&1 & wait; }
 	@status=0; for proof in gates_128x64 gates_32x46; do \
 		tail -n 1 $(FORMAL_DIR)/macro_gates/$$proof.log; \
 		grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/macro_gates/$$proof.log \
