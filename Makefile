@@ -207,7 +207,7 @@ test:
 # The block from synthesis to GDS and its hand-off views, then the sign-off command, the
 # project's own checks with their bad inputs, the hold buffers by class and driver with the
 # count's bad case, the read-back of the views, the proof of the
-# surviving mutant, coverage and mutants beside the listed miss, and the proof of the macro clock gates, which takes 17 to 22 minutes and
+# surviving mutant, coverage and mutants beside the listed miss, and the proof of the macro clock gates, which takes 17 to 29 minutes and
 # runs beside the rest. Every part runs, and the target fails if any did.
 signoff: gds views
 	@status=0; mkdir -p $(LOGS); \

@@ -127,7 +127,9 @@ proof of the 128x64 collar (``make prove-macro-gates``) was stopped at its 20-mi
 case passed after 14 min 53 s, and its induction had not ended. It ran from 08:30 to 08:50 beside
 the ECO routes of the flow. The 32x46 collar's proof passed in 63 s and its bad case failed as it
 must. The collars are unchanged since release 1.1 and both proofs passed in route-14; the proof was
-not run again here, so it stands unproved for this run. ``make coverage-standin-bad`` failed on
+not run again here, so it stands unproved for this run. Later, with the limit raised to 45 minutes
+at commit 5933dd9 and the collars unchanged, ``make prove-macro-gates`` passed on its own: the
+128x64 proof in 28.5 minutes, the 32x46 proof in about a minute, and its bad case refuted. ``make coverage-standin-bad`` failed on
 coverage as it must.
 
 Not run on this database: the metal-only ECO trial (``make metal-eco ECO_VARIANT=trial``), which

@@ -20,7 +20,7 @@ prove-mbist-done:
 # Each collar with its two macro clock gates, and the macro's model, against release 1.0's
 # ungated collar, under free inputs and a free clock (tests/formal/macro_gates). The bad case
 # enables the read gate of the descriptor collar from the write enable, which the prover must
-# refute. The 128x64 proof took 17 to 22 minutes on this flow's machine, so each proof has
+# refute. The 128x64 proof took 17 to 29 minutes on this flow's machine, so each proof has
 # 45 minutes before it is stopped, and a stopped proof fails.
 MACRO_GATE_FILES := $(wildcard tests/formal/macro_gates/*) sim/cells/ICGx1_ASAP7_75t_L.v \
 	$(wildcard sim/macros/*.v) rtl/gfpm_clock_gate.sv rtl/gfpm_sram_128x64.sv rtl/gfpm_sram_32x46.sv

@@ -143,9 +143,9 @@ Closed:
     with its bad case failing on coverage. The macro gate proof of the 128x64 collar was stopped at
     its 20-minute limit (base case passed, induction unfinished) while the flow's ECO routes shared
     the machine, so `make signoff` ended with status 2; it was not run again, and stands unproved
-    for route-15 (it passed in route-14 on the same collars). Run again on its own at commit
-    d4b6c6f, on the same collars, it passed in 21.5 minutes (10 for the base case), and its limit
-    is now 45 minutes.
+    for route-15 (it passed in route-14 on the same collars). With its limit raised to 45 minutes,
+    `make prove-macro-gates` at commit 5933dd9, on the same collars, passed all three parts (the
+    128x64 proof in 28.5 minutes, the 32x46 proof in 1 minute, its bad case refuted).
 - Static drop: a grid over each macro, and M8 and M9 for power only (`doc/spec.rst`). Sign-off reads
   0.803% on VDD and 0.760% on VSS in route-14 (route-9: 0.921% and 0.725%; route-7: 0.653% and 0.695%; route-6: 1.638% and 1.788%; route-2: 5.61% and 5.49%).
 - Port registers: clock gates are copied by region before the tree, early port registers get a
@@ -222,7 +222,7 @@ Open, and weaknesses found:
   values of zero (before the enables have been low for 5 ns) and is off in the scan shift check,
   where nothing reads the macro. The 128x64 collar's proof ran past its 20-minute limit while the
   models' old report line stood under ``FORMAL``; why that line sets the solver's time was not
-  looked into. Without it the proof takes 17 to 22 minutes, which made the old 20-minute limit
+  looked into. Without it the proof takes 17 to 29 minutes, which made the old 20-minute limit
   fail in route-15; the limit is 45 minutes now.
 - One mutant of the CI draw survives, client 4's BIST done flag raised early. It is proved not to
   change the register side (`make prove-mbist-done`), but sign-off's own proof does not finish.
@@ -254,7 +254,7 @@ mutant and macro gate proofs), Python 3.11 and GNU make, and the ASAP7 platform 
 | `make signoff` | GDS and views, then the whole `signoff` run (recorded), the project's own checks with their bad inputs, the power split, the hold buffers by class with the count's bad case, the read-back of the views, the coverage stand-in with its bad case, the mutant proof and the macro gate proof |
 | `make check-views` | Reads the views back as a parent would, sets ten ports' Liberty arcs against the flat timing, and fails where a view is optimistic by more than 2 ps |
 | `make prove-mbist-done` | Proves that client 4's early BIST done flag leaves the register side unchanged, and refutes a bad case |
-| `make prove-macro-gates` | Proves each collar with its macro clock gates equal to release 1.0's ungated collar, with the macro's model, and refutes a bad case (17 to 22 minutes; each proof is stopped, and fails, at 45 minutes) |
+| `make prove-macro-gates` | Proves each collar with its macro clock gates equal to release 1.0's ungated collar, with the macro's model, and refutes a bad case (17 to 29 minutes; each proof is stopped, and fails, at 45 minutes) |
 | `make power-groups` | Splits the power of the last recorded sign-off run by group, with the macros' clock pins apart (`power-groups-bad` is its bad case) |
 | `make ir-probe` | Static drop of one rail on a stage (`IR_STAGE`, `IR_NET`), for judging a grid before routing |
 | `make hold-classes` | The hold buffers of a stage by class and by the register, macro or port that drives each chain (`hold-classes-bad` is its bad case) |
